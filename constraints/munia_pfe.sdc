@@ -1,0 +1,150 @@
+# The mode files set sdc_mode. Read alone, this file gives the flow's constraints, which hold every
+# mode's clocks at once with test_mode and scan_en left free, so that repair sees shift paths too.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# CLOCKS
+create_clock -name clk_disp -period 909 [get_ports clk_disp]
+create_clock -name clk_lp -period 1818 [get_ports clk_lp]
+create_clock -name clk_fab -period 1250 [get_ports clk_fab]
+create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+if {$sdc_mode in {scan_shift flow}} {
+  create_clock -name clk_test -period 10000 [get_ports clk_test]
+}
+
+# CORE CLOCK SWITCH
+set switch_or [get_cells -filter {ref_name =~ OR3*} u_clock_switch*]
+set switch_out [get_pins -of_objects $switch_or -filter {direction == output}]
+set core_source [dict get {func_hi clk_disp func_lo clk_lp scan_shift clk_test flow clk_disp} $sdc_mode]
+set core_clock $core_source
+
+# In each mode the switch stays on one source, so the inputs of the clock OR that come from the
+# other legs are held low. Only those legs' clocks stop there; their flops keep their clocks.
+if {$sdc_mode ne "flow"} {
+  foreach pin [get_pins -of_objects $switch_or -filter {direction == input}] {
+    if {$core_source ni [get_full_name [get_fanin -to $pin -startpoints_only -flat]]} {
+      set_case_analysis 0 $pin
+    }
+  }
+}
+
+# Core registers run on a clock of their own at the switch output once the tree exists, so that
+# skew and port budgets are taken among them and not against the switch flops on the sources.
+if {$tree_built && $sdc_mode in {func_hi func_lo}} {
+  create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source \
+    -divide_by 1 $switch_out
+  set core_clock clk_core
+}
+
+# UNCERTAINTY
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
+  set_clock_uncertainty -hold 10 $clock
+}
+
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE CONTROL
+if {$sdc_mode in {func_hi func_lo}} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro {fakeram7_256x256 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+proc port_budget {clock delay inputs outputs {add {}}} {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs {*}$add
+    set_input_delay {*}$outside -min 0 $inputs {*}$add
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs {*}$add
+    set_output_delay {*}$outside -min 0 $outputs {*}$add
+  }
+}
+
+set axi_in [get_ports -filter {direction == input} m_axi_*]
+set axi_out [get_ports -filter {direction == output} m_axi_*]
+set pixel_in [get_ports -filter {direction == input} px_*]
+set pixel_out [get_ports -filter {direction == output} px_*]
+set apb_in [get_ports -filter {direction == input} apb_*]
+set apb_out [get_ports -filter {direction == output} apb_*]
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+
+if {$sdc_mode eq "scan_shift"} {
+  port_budget clk_test 3000 [concat $axi_in $pixel_in $apb_in $scan_in] [concat $axi_out $pixel_out $apb_out $scan_out]
+} else {
+  port_budget clk_fab 560 $axi_in $axi_out
+  port_budget clk_apb 5000 $apb_in $apb_out
+  if {$sdc_mode eq "func_lo"} {
+    port_budget $core_clock 820 $pixel_in $pixel_out
+  } else {
+    port_budget $core_clock 410 $pixel_in $pixel_out
+  }
+}
+if {$sdc_mode eq "flow"} {
+  port_budget clk_lp 820 $pixel_in $pixel_out -add_delay
+  port_budget clk_test 3000 $scan_in $scan_out
+}
+
+# ASYNCHRONOUS INPUTS AND OUTPUTS
+set async_bound 909
+set async_in [get_ports {rst_core_n rst_fab_n rst_apb_n}]
+if {$sdc_mode eq "flow"} {
+  set async_in [concat $async_in [get_ports {test_mode scan_en}]]
+}
+
+# Resets assert asynchronously and release through a synchronizer in each domain (in test mode
+# they reach the registers directly), so they are bounded by the shortest period, not budgeted.
+set_max_delay $async_bound -ignore_clock_latency -from $async_in
+set_false_path -hold -from $async_in
+
+# Scan outputs only carry data in shift, so in the functional modes they are bounded alone.
+if {$sdc_mode in {func_hi func_lo}} {
+  set_max_delay $async_bound -ignore_clock_latency -to $scan_out
+  set_false_path -hold -to $scan_out
+}
+
+# CLOCK CROSSINGS
+# In the flow constraints the three sources of each tree meet behind its mux and never together.
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group clk_test -group {clk_disp clk_lp clk_fab clk_apb}
+  set_clock_groups -physically_exclusive -group clk_disp -group clk_lp
+}
+
+# Every pair of clocks is asynchronous and crosses through a synchronizer, a Gray-coded pointer
+# or a handshake on held data, so each crossing is bounded by the shorter period with hold cut.
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {$launch eq $capture} {
+      continue
+    }
+    set bound [expr {min([get_property $launch period], [get_property $capture period])}]
+    set_max_delay $bound -ignore_clock_latency -from $launch -to $capture
+    set_false_path -hold -from $launch -to $capture
+  }
+}

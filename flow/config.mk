@@ -1,0 +1,66 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+export DESIGN_NAME = munia_pfe
+export DESIGN_NICKNAME = munia_pfe
+export PLATFORM = asap7
+
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+export NUM_CORES ?= 4
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/munia_pfe.sdc
+
+# Later stages source the constraints again after the tree is built, when ORFS has dropped SDC_FILE.
+export MUNIA_SDC = $(SDC_FILE)
+
+# MACROS
+MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_256x256.lef \
+                         $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_256x256.lib \
+                         $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Flops and clock buffers take the first threshold voltage named here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The core size comes from the synthesized cell area (scripts/core_size.py).
+-include $(WORK_HOME)/floorplan_area.mk
+export PLACE_SITE = asap7sc7p5t
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pin_place.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+# Not scanned: the clock switch, the mode select, reset synchronizers and every synchronizer's
+# first stage, so that no chain can end on a flop that samples another clock.
+export SCAN_EXCLUDE = *u_clock_switch* *mode_sel* *u_reset_* *u_sync*stage1*
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/scan_chains.txt
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,1426 @@
+`timescale 1ns/1ps
+
+module munia_pfe_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_CTRL       = 12'h000;
+  localparam logic [11:0] REG_MODE       = 12'h004;
+  localparam logic [11:0] REG_ORIENT     = 12'h008;
+  localparam logic [11:0] REG_WIN_SIZE   = 12'h010;
+  localparam logic [11:0] REG_STATUS     = 12'h050;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h054;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h058;
+  localparam logic [11:0] REG_LATE_LINES = 12'h05C;
+  localparam logic [11:0] REG_RESYNCS    = 12'h060;
+
+  localparam int IRQ_FRAME_DONE     = 0;
+  localparam int IRQ_LATE_LINE      = 1;
+  localparam int IRQ_RESYNC         = 2;
+  localparam int IRQ_BAD_HEADER     = 3;
+  localparam int IRQ_AXI_ERROR      = 4;
+  localparam int IRQ_BAD_WINDOW     = 5;
+  localparam int IRQ_MODE_DONE      = 6;
+  localparam int IRQ_COMMIT_IGNORED = 7;
+
+  localparam logic [31:0] FLAG_FUNC_HI    = 32'h1;
+  localparam logic [31:0] FLAG_BAD_HEADER = 32'h4;
+
+  localparam int EXPECT_MAX = 16384;
+  localparam int REGS_MAX = 64;
+  localparam logic [43:0] REGS_END = 44'hFFF_0000_0000;
+  localparam logic [63:0] EXPECT_END = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  // CLOCKS AND RESETS
+  logic clk_disp = 1'b0;
+  logic clk_lp = 1'b0;
+  logic clk_fab = 1'b0;
+  logic clk_apb = 1'b0;
+  logic clk_test = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic rst_apb_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire  [15:0] scan_out;
+
+  // NORTH
+  wire [3:0]   m_axi_arid;
+  wire [39:0]  m_axi_araddr;
+  wire [7:0]   m_axi_arlen;
+  wire [2:0]   m_axi_arsize;
+  wire [1:0]   m_axi_arburst;
+  wire [3:0]   m_axi_arcache;
+  wire [2:0]   m_axi_arprot;
+  wire         m_axi_arvalid;
+  wire         m_axi_arready;
+  wire [3:0]   m_axi_rid;
+  wire [255:0] m_axi_rdata;
+  wire [1:0]   m_axi_rresp;
+  wire         m_axi_rlast;
+  wire         m_axi_rvalid;
+  wire         m_axi_rready;
+
+  // EAST
+  wire [59:0]  px_data;
+  wire         px_valid;
+  wire         px_sof;
+  wire         px_eol;
+  wire         px_clk_src;
+  wire         px_clk_settled;
+  logic        px_ready = 1'b0;
+  logic        px_line_start = 1'b0;
+  logic        px_frame_start = 1'b0;
+  logic        px_mixer_src = 1'b0;
+
+  // WEST
+  wire         apb_psel;
+  wire         apb_penable;
+  wire         apb_pwrite;
+  wire [11:0]  apb_paddr;
+  wire [31:0]  apb_pwdata;
+  wire [31:0]  apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         apb_irq;
+
+  munia_pfe dut (
+    .clk_disp       (clk_disp),
+    .clk_lp         (clk_lp),
+    .clk_fab        (clk_fab),
+    .clk_apb        (clk_apb),
+    .clk_test       (clk_test),
+    .rst_core_n     (rst_core_n),
+    .rst_fab_n      (rst_fab_n),
+    .rst_apb_n      (rst_apb_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arcache  (m_axi_arcache),
+    .m_axi_arprot   (m_axi_arprot),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .px_data        (px_data),
+    .px_valid       (px_valid),
+    .px_ready       (px_ready),
+    .px_sof         (px_sof),
+    .px_eol         (px_eol),
+    .px_line_start  (px_line_start),
+    .px_frame_start (px_frame_start),
+    .px_clk_src     (px_clk_src),
+    .px_clk_settled (px_clk_settled),
+    .px_mixer_src   (px_mixer_src),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq)
+  );
+
+  pfe_axi_memory axi_memory (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  pfe_apb_master apb (
+    .clk     (clk_apb),
+    .rst_n   (rst_apb_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // RUN STATE
+  string       test_name = "workload";
+  int          seed = 1;
+  int          errors = 0;
+  logic        finished = 1'b0;
+  logic        monitors_on = 1'b0;
+  logic        mode_hi = 1'b0;
+  logic        disp_stopped = 1'b0;
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endtask
+
+  // CASE DATA
+  logic [43:0] case_regs [0:REGS_MAX-1];
+  logic [31:0] case_info [0:7];
+  logic [63:0] expect_mem [0:EXPECT_MAX-1];
+  string       case_name = "";
+  int          expect_pairs = 0;
+  int          expect_lines = 0;
+  int          pairs_per_line = 0;
+  int          case_frames = 0;
+  logic [31:0] case_flags = 32'd0;
+
+  // MIXER
+  logic        mixer_on = 1'b0;
+  logic        mix_src = 1'b0;
+  logic        mix_src_next = 1'b0;
+  longint      mix_cycle = 0;
+  logic        follow_on = 1'b1;
+  int          follow_wait = 0;
+  int          follow_delay = 3;
+  int          mixer_switches = 0;
+  logic        ready_next = 1'b1;
+  logic        line_start_next = 1'b0;
+  logic        frame_start_next = 1'b0;
+  int          ready_percent = 100;
+  longint      ready_low_until = 0;
+
+  // TIMING GENERATOR
+  logic        tg_start = 1'b0;
+  logic        tg_busy = 1'b0;
+  logic        tg_hold_last = 1'b0;
+  logic        tg_abort = 1'b0;
+  int          tg_lines = 0;
+  int          tg_period = 1;
+  int          tg_hblank = 0;
+  int          tg_line = 0;
+  int          tg_count = 0;
+  int          tg_resync_line = -1;
+  int          tg_extra = 0;                       // strobes beyond the frame's lines
+  int          tg_split = 0;                       // cycles from px_frame_start to line 0's strobe
+  int          tg_total = 0;
+  int          tg_frames = 0;
+  longint      strobe_cycle [0:4095];
+  int          strobes_seen = 0;
+  logic        strobe_in_flight = 1'b0;
+
+  // CORE RESET REQUESTS
+  logic        core_reset_assert = 1'b0;
+  logic        core_reset_release = 1'b0;
+  logic        release_strobes = 1'b0;
+
+  // CHECKER
+  logic        frame_open = 1'b0;
+  int          pair_index = 0;
+  int          lines_done = 0;
+  int          frames_checked = 0;
+  int          frames_partial = 0;
+  int          mismatches = 0;
+  int          pairs_accepted = 0;
+  logic        allow_partial = 1'b0;
+  logic        expect_quiet = 1'b0;
+  longint      frame_first_accept = 0;
+  logic        hold_valid = 1'b0;
+  logic [61:0] hold_pair = 62'd0;
+  longint      exempt_until = -1;
+  logic        first_valid_pending = 1'b1;
+  logic        measure = 1'b0;
+  int          latency_max = 0;
+  int          latency_lines = 0;
+  real         px_per_cycle_min = 1.0e9;
+  logic        gap_check = 1'b0;
+  int          gaps = 0;
+  int          owed_max = 0;
+
+  // CLOCKS
+  task automatic start_clocks();
+    real phase_disp;
+    real phase_lp;
+    real phase_fab;
+    real phase_apb;
+    real phase_test;
+
+    phase_disp = real'(random_range(1, 908)) / 1000.0;
+    phase_lp = real'(random_range(1, 1817)) / 1000.0;
+    phase_fab = real'(random_range(1, 1249)) / 1000.0;
+    phase_apb = real'(random_range(1, 9999)) / 1000.0;
+    phase_test = real'(random_range(1, 9999)) / 1000.0;
+    $display("clock phases (ns): disp %0.3f lp %0.3f fab %0.3f apb %0.3f test %0.3f",
+             phase_disp, phase_lp, phase_fab, phase_apb, phase_test);
+    fork
+      begin
+        #(phase_disp);
+        forever begin
+          while (disp_stopped)
+            #0.909;
+          clk_disp = 1'b1;
+          #0.455;
+          clk_disp = 1'b0;
+          #0.454;
+        end
+      end
+      begin
+        #(phase_lp);
+        forever begin
+          clk_lp = 1'b1;
+          #0.909;
+          clk_lp = 1'b0;
+          #0.909;
+        end
+      end
+      begin
+        #(phase_fab);
+        forever begin
+          clk_fab = 1'b1;
+          #0.625;
+          clk_fab = 1'b0;
+          #0.625;
+        end
+      end
+      begin
+        #(phase_apb);
+        forever begin
+          clk_apb = 1'b1;
+          #5.0;
+          clk_apb = 1'b0;
+          #5.0;
+        end
+      end
+      begin
+        #(phase_test);
+        forever begin
+          clk_test = 1'b1;
+          #5.0;
+          clk_test = 1'b0;
+          #5.0;
+        end
+      end
+    join_none
+  endtask
+
+  // MIXER CYCLE
+  // The mixer runs on its own selected source. Inputs are driven 100 ps after the source edge,
+  // and outputs are sampled on the edge, because the core clock is that source behind gates.
+  initial begin
+    wait (mixer_on);
+    forever begin
+      if (mix_src)
+        @(posedge clk_disp);
+      else
+        @(posedge clk_lp);
+      mixer_edge();
+      #0.1;
+      mixer_drive();
+    end
+  end
+
+  task automatic mixer_edge();
+    logic accepted;
+
+    mix_cycle++;
+    if (strobe_in_flight)
+      strobes_seen++;
+    strobe_in_flight = 1'b0;
+    accepted = px_valid && px_ready;
+
+    if (monitors_on) begin
+      if (!rst_core_n && px_valid)
+        fail("px_valid while rst_core_n is low");
+      if (px_valid && px_clk_src !== mix_src)
+        fail($sformatf("px_valid while the core is on source %0d and the mixer on %0d", px_clk_src, mix_src));
+      if (expect_quiet && px_valid)
+        fail("px_valid with no frame started");
+
+      // held pair
+      if (hold_valid && mix_cycle > exempt_until && rst_core_n) begin
+        if (!px_valid)
+          fail($sformatf("px_valid dropped before px_ready (pair %0d)", pair_index));
+        else if ({px_sof, px_eol, px_data} !== hold_pair)
+          fail($sformatf("px_data changed while px_ready was low (pair %0d)", pair_index));
+      end
+      hold_valid = px_valid && !px_ready;
+      hold_pair = {px_sof, px_eol, px_data};
+
+      if (px_valid && first_valid_pending) begin
+        first_valid_pending = 1'b0;
+        first_valid(px_sof ? 0 : lines_done);
+      end
+
+      if (gap_check && frame_open && px_ready && !px_valid && lines_done < strobes_seen
+          && mix_cycle > ready_low_until + 2 && mix_cycle > strobe_cycle[lines_done] + 8)
+        gaps++;
+      if (strobes_seen - lines_done > owed_max)
+        owed_max = strobes_seen - lines_done;
+
+      if (accepted)
+        take_pair();
+    end
+
+    mixer_follow();
+    timing_generator();
+    if (mix_cycle < ready_low_until)
+      ready_next = 1'b0;
+    else if (ready_percent >= 100)
+      ready_next = 1'b1;
+    else
+      ready_next = int'(next_random() % 100) < ready_percent;
+  endtask
+
+  task automatic mixer_drive();
+    if (core_reset_assert) begin
+      rst_core_n = 1'b0;
+      core_reset_assert = 1'b0;
+    end
+    if (core_reset_release) begin
+      rst_core_n = 1'b1;
+      core_reset_release = 1'b0;
+      if (release_strobes) begin
+        line_start_next = 1'b1;
+        frame_start_next = 1'b1;
+        release_strobes = 1'b0;
+      end
+    end
+    mix_src = mix_src_next;
+    px_mixer_src = mix_src;
+    px_ready = ready_next;
+    px_line_start = line_start_next;
+    px_frame_start = frame_start_next;
+  endtask
+
+  // The mixer takes the new source a few of its cycles after the core has settled on it.
+  task automatic mixer_follow();
+    if (follow_on && !tg_busy && px_clk_settled === 1'b1 && px_clk_src !== mix_src) begin
+      follow_wait++;
+      if (follow_wait >= follow_delay) begin
+        mix_src_next = px_clk_src;
+        follow_wait = 0;
+        follow_delay = random_range(2, 8);
+        mixer_switches++;
+      end
+    end else begin
+      follow_wait = 0;
+    end
+  endtask
+
+  task automatic timing_generator();
+    line_start_next = 1'b0;
+    frame_start_next = 1'b0;
+    if (tg_abort) begin
+      tg_busy = 1'b0;
+      tg_start = 1'b0;
+      tg_abort = 1'b0;
+    end
+    if (tg_start && !tg_busy) begin
+      tg_start = 1'b0;
+      tg_busy = 1'b1;
+      tg_line = 0;
+      tg_count = 0;
+      tg_total = tg_lines + tg_extra;
+      strobes_seen = 0;
+      tg_frames++;
+      if (tg_split > 0) begin
+        frame_start_next = 1'b1;
+        tg_count = tg_split;
+      end
+    end
+    if (tg_busy) begin
+      if (tg_count > 0) begin
+        tg_count--;
+      end else if (!(tg_hold_last && tg_line == tg_lines - 1)) begin
+        line_start_next = 1'b1;
+        frame_start_next = (tg_line == 0 && tg_split == 0) || (tg_line == tg_resync_line);
+        if (tg_line == tg_resync_line)
+          exempt_until = mix_cycle + 8;
+        if (tg_line < 4096)
+          strobe_cycle[tg_line] = mix_cycle + 1;
+        strobe_in_flight = 1'b1;
+        tg_line++;
+        tg_count = tg_period - 1;
+        if (tg_hblank > 0)
+          tg_count += random_range(0, tg_hblank);
+        if (tg_line == tg_total)
+          tg_busy = 1'b0;
+      end
+    end
+  endtask
+
+  // LINE RELEASE AND LATENCY
+  task automatic first_valid(int line);
+    longint latency;
+
+    if (line >= 4096 || line >= strobes_seen || strobe_cycle[line] >= mix_cycle) begin
+      fail($sformatf("line %0d valid before its strobe", line));
+      return;
+    end
+    latency = mix_cycle - strobe_cycle[line];
+    if (measure) begin
+      latency_lines++;
+      if (latency > longint'(latency_max))
+        latency_max = int'(latency);
+    end
+  endtask
+
+  // PAIR CHECK
+  task automatic take_pair();
+    logic [63:0] expected;
+    real         rate;
+
+    pairs_accepted++;
+    if (px_sof) begin
+      if (frame_open) begin
+        if (allow_partial) begin
+          frames_partial++;
+          $display("note %0.3f ns: frame cut after %0d of %0d pairs", $realtime, pair_index, expect_pairs);
+        end else begin
+          fail($sformatf("new frame after %0d of %0d pairs of the last", pair_index, expect_pairs));
+        end
+      end
+      frame_open = 1'b1;
+      pair_index = 0;
+      lines_done = 0;
+      frame_first_accept = mix_cycle;
+    end else if (!frame_open) begin
+      fail($sformatf("pair accepted outside a frame: %015h", px_data));
+      return;
+    end
+
+    expected = expect_mem[pair_index];
+    if ({expected[61:60], expected[59:0]} !== {px_sof, px_eol, px_data}) begin
+      mismatches++;
+      if (mismatches <= 8)
+        fail($sformatf("case %s frame %0d pair %0d (line %0d): got sof %0d eol %0d %015h, expected sof %0d eol %0d %015h",
+                       case_name, frames_checked + frames_partial, pair_index, lines_done,
+                       px_sof, px_eol, px_data, expected[61], expected[60], expected[59:0]));
+      else
+        errors++;
+    end
+
+    pair_index++;
+    if (px_eol) begin
+      lines_done++;
+      first_valid_pending = 1'b1;
+    end
+    if (pair_index == expect_pairs) begin
+      frame_open = 1'b0;
+      frames_checked++;
+      rate = 2.0 * real'(expect_pairs) / real'(mix_cycle - frame_first_accept + 1);
+      if (rate < px_per_cycle_min)
+        px_per_cycle_min = rate;
+    end
+  endtask
+
+  // CASE FILES
+  task automatic load_regs(string name);
+    for (int i = 0; i < REGS_MAX; i++)
+      case_regs[i] = REGS_END;
+    $readmemh({"tests/cases/", name, "/regs.hex"}, case_regs);
+  endtask
+
+  task automatic load_case(string name);
+    string directory;
+
+    directory = {"tests/cases/", name, "/"};
+    load_regs(name);
+    for (int i = 0; i < 8; i++)
+      case_info[i] = 32'd0;
+    for (int i = 0; i < EXPECT_MAX; i++)
+      expect_mem[i] = EXPECT_END;
+    $readmemh({directory, "info.hex"}, case_info);
+    $readmemh({directory, "expect.hex"}, expect_mem);
+    axi_memory.load({directory, "mem.hex"});
+    axi_memory.region_base = {case_info[0][18:0], 21'd0};
+    case_name = name;
+    expect_pairs = int'(case_info[1]);
+    expect_lines = int'(case_info[2]);
+    pairs_per_line = int'(case_info[3]);
+    case_frames = int'(case_info[4]);
+    case_flags = case_info[5];
+    if (expect_pairs >= EXPECT_MAX || expect_mem[expect_pairs] !== EXPECT_END
+        || (expect_pairs > 0 && expect_mem[expect_pairs - 1] === EXPECT_END))
+      fail($sformatf("case %s: expect.hex does not hold %0d pairs", name, expect_pairs));
+    if (expect_pairs != expect_lines * pairs_per_line)
+      fail($sformatf("case %s: info.hex sizes disagree", name));
+    $display("case %s: %0d lines of %0d pairs, %0d frames, flags 0x%0h", name, expect_lines, pairs_per_line,
+             case_frames, case_flags);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic program_case();
+    for (int i = 0; i < REGS_MAX; i++) begin
+      if (case_regs[i] === REGS_END)
+        break;
+      apb.write(case_regs[i][43:32], case_regs[i][31:0]);
+    end
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+
+    apb.read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data, value, mask));
+  endtask
+
+  task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, real timeout_ns, string what);
+    logic [31:0] data;
+    realtime     limit;
+
+    limit = $realtime + timeout_ns;
+    forever begin
+      apb.read(address, data);
+      if ((data & mask) === (value & mask))
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("timeout waiting for %s: 0x%03h reads 0x%08h", what, address, data));
+        break;
+      end
+    end
+  endtask
+
+  task automatic clear_irq(int bit_index);
+    apb.write(REG_IRQ_STATUS, 32'd1 << bit_index);
+  endtask
+
+  task automatic commit(logic enable);
+    apb.write(REG_CTRL, {30'd0, 1'b1, enable});
+  endtask
+
+  task automatic wait_commit_taken();
+    wait_register(REG_CTRL, 32'h2, 32'h0, 20000.0, "CTRL.COMMIT taken");
+  endtask
+
+  // MODE
+  task automatic wait_matched(string what);
+    realtime limit;
+
+    limit = $realtime + 20000.0;
+    while (!(px_clk_settled === 1'b1 && px_clk_src === mix_src && mix_src == mode_hi) && $realtime < limit)
+      #5;
+    if ($realtime >= limit)
+      fail($sformatf("%s: mixer not on source %0d (core source %0d settled %0d, mixer %0d)", what, mode_hi,
+                     px_clk_src, px_clk_settled, mix_src));
+  endtask
+
+  task automatic switch_mode(logic high);
+    logic [31:0] data;
+
+    apb.write(REG_MODE, {31'd0, high});
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd1 << IRQ_MODE_DONE, 20000.0, "MODE_DONE");
+    apb.read(REG_MODE, data);
+    if (data[0] !== high || data[8] !== high || data[9] !== 1'b1)
+      fail($sformatf("MODE reads 0x%08h after MODE_DONE, expected REQ and ACTIVE %0d and SETTLED", data, high));
+    clear_irq(IRQ_MODE_DONE);
+    mode_hi = high;
+    wait_matched("mode switch");
+  endtask
+
+  // A request withdrawn before the new leg confirms leaves the core on its old source.
+  task automatic withdrawn_request(int delay_cycles);
+    apb.write(REG_MODE, {31'd0, !mode_hi});
+    repeat (delay_cycles)
+      @(posedge clk_apb);
+    apb.write(REG_MODE, {31'd0, mode_hi});
+    #500;
+    wait_register(REG_MODE, 32'h301, {22'd0, 1'b1, mode_hi, 7'd0, mode_hi}, 20000.0, "MODE after a withdrawn request");
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd1 << IRQ_MODE_DONE, 20000.0, "MODE_DONE after a withdrawn request");
+    clear_irq(IRQ_MODE_DONE);
+    read_expect(REG_MODE, 32'h301, {22'd0, 1'b1, mode_hi, 7'd0, mode_hi}, "MODE after a withdrawn request");
+    wait_matched("withdrawn request");
+  endtask
+
+  // A request for a stopped source turns the old leg off and stops the core clock. Writing the
+  // request back must bring the old leg on again with the prefetched frame intact.
+  task automatic request_stopped_source();
+    if (mode_hi)
+      fail("request_stopped_source expects func_lo");
+    disp_stopped = 1'b1;
+    #50;
+    apb.write(REG_MODE, 32'd1);
+    #1500;
+    read_expect(REG_MODE, 32'h301, 32'h001, "MODE with the requested source stopped");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd0, "MODE_DONE with the requested source stopped");
+    apb.write(REG_MODE, 32'd0);
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd1 << IRQ_MODE_DONE, 20000.0, "MODE_DONE after the request was written back");
+    read_expect(REG_MODE, 32'h301, 32'h200, "MODE after the request was written back");
+    clear_irq(IRQ_MODE_DONE);
+    #300;
+    disp_stopped = 1'b0;
+    #300;
+    read_expect(REG_MODE, 32'h301, 32'h200, "MODE after clk_disp restarted");
+    wait_matched("stopped source");
+  endtask
+
+  // FRAMES
+  function automatic real prefetch_ns();
+    return 500.0 + 40.0 * real'(pairs_per_line) + 4.0 * 1.25 * real'(axi_memory.latency + axi_memory.latency_jitter);
+  endfunction
+
+  function automatic real frame_timeout_ns();
+    return 30000.0 + 1.818 * real'(expect_lines * (tg_period + tg_hblank + 4)) * 2.0
+           + 1.25 * real'(expect_lines) * real'(axi_memory.latency + axi_memory.latency_jitter);
+  endfunction
+
+  // Prefetch starts in blank; the frame start waits until the core reports it and the first strips are in.
+  task automatic wait_armed();
+    wait_matched("frame start");
+    wait_register(REG_STATUS, 32'h1, 32'h1, 40000.0, "STATUS.FRAME_ACTIVE");
+    #(prefetch_ns());
+  endtask
+
+  task automatic start_frame();
+    expect_quiet = 1'b0;
+    tg_lines = expect_lines;
+    tg_period = pairs_per_line;
+    tg_start = 1'b1;
+    wait (!tg_start);
+  endtask
+
+  task automatic wait_frame(int frames_before, string label);
+    realtime limit;
+
+    limit = $realtime + frame_timeout_ns() + 1.818 * real'(ready_low_until > mix_cycle ? ready_low_until - mix_cycle : 0);
+    while (frames_checked == frames_before && $realtime < limit)
+      #10;
+    if (frames_checked == frames_before)
+      fail($sformatf("%s: frame of case %s not complete, %0d of %0d pairs", label, case_name, pair_index, expect_pairs));
+  endtask
+
+  task automatic run_frame(string label);
+    int frames_before;
+
+    wait_armed();
+    frames_before = frames_checked;
+    start_frame();
+    wait_frame(frames_before, label);
+  endtask
+
+  task automatic wait_lines(int count, string label);
+    realtime limit;
+
+    limit = $realtime + frame_timeout_ns();
+    while (!(frame_open && lines_done >= count) && $realtime < limit)
+      #2;
+    if (!(frame_open && lines_done >= count))
+      fail($sformatf("%s: line %0d never reached", label, count));
+  endtask
+
+  task automatic wait_mixer_cycles(int count);
+    longint target;
+
+    target = mix_cycle + longint'(count);
+    wait (mix_cycle >= target);
+  endtask
+
+  // The event must meet the frame in mid-traffic: frame open and reads in flight.
+  task automatic wait_outstanding(string label);
+    realtime limit;
+
+    limit = $realtime + 2000.0;
+    while (axi_memory.outstanding == 0 && frame_open && $realtime < limit)
+      @(posedge clk_fab);
+    if (axi_memory.outstanding == 0 || !frame_open)
+      fail($sformatf("%s: no read outstanding in mid-frame (line %0d)", label, lines_done));
+    else
+      $display("%s at line %0d with %0d bursts outstanding", label, lines_done, axi_memory.outstanding);
+  endtask
+
+  // Runs the cases one after another. Each next set is written and committed while the last
+  // frame of the case frames_before waits for its last strobe, so the core takes it at that frame's end.
+  string sequence_names [0:15];
+  int    sequence_count = 0;
+  logic  sequence_disable = 1'b0;                  // clear ENABLE during the last frame
+
+  task automatic run_sequence(string label);
+    int frames_before;
+
+    load_case(sequence_names[0]);
+    program_case();
+    commit(1'b1);
+    for (int k = 0; k < sequence_count; k++) begin
+      for (int frame = 0; frame < case_frames; frame++) begin
+        logic handover;
+
+        handover = (frame == case_frames - 1) && (k < sequence_count - 1);
+        wait_armed();
+        frames_before = frames_checked;
+        tg_hold_last = handover || (sequence_disable && k == sequence_count - 1 && frame == case_frames - 1);
+        start_frame();
+        if (!handover && tg_hold_last) begin
+          apb.write(REG_CTRL, 32'd0);
+          tg_hold_last = 1'b0;
+        end
+        if (handover) begin
+          load_regs(sequence_names[k + 1]);
+          program_case();
+          commit(1'b1);
+          read_expect(REG_CTRL, 32'h3, 32'h3, "COMMIT pending during a frame");
+          read_expect(REG_STATUS, 32'h5, 32'h5, "STATUS during a frame with COMMIT pending");
+          tg_hold_last = 1'b0;
+        end
+        wait_frame(frames_before, label);
+        if (handover)
+          load_case(sequence_names[k + 1]);
+      end
+    end
+    read_expect(REG_CTRL, 32'h2, 32'h0, "COMMIT taken");
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles, logic strobes_after);
+    core_reset_assert = 1'b1;
+    wait (!rst_core_n);
+    tg_abort = 1'b1;
+    wait_mixer_cycles(cycles);
+    release_strobes = strobes_after;
+    core_reset_release = 1'b1;
+    wait (rst_core_n);
+  endtask
+
+  task automatic fab_reset(int cycles);
+    @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b0;
+    repeat (cycles)
+      @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+  endtask
+
+  // STARTUP
+  task automatic startup();
+    mixer_on = 1'b1;
+    #40;
+    @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    apb.sync();
+    rst_apb_n = 1'b1;
+    core_reset_release = 1'b1;
+    wait (rst_core_n);
+    apb.monitor_on = 1'b1;
+    axi_memory.monitor_on = 1'b1;
+    monitors_on = 1'b1;
+    repeat (4)
+      @(posedge clk_apb);
+    wait_matched("start");
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    logic [31:0] late;
+
+    load_case("workload");
+    if (case_flags & FLAG_FUNC_HI)
+      switch_mode(1'b1);
+    program_case();
+    commit(1'b1);
+    measure = 1'b1;
+    gap_check = 1'b1;
+    for (int frame = 0; frame < case_frames; frame++)
+      run_frame("workload");
+    measure = 1'b0;
+    gap_check = 1'b0;
+    apb.read(REG_LATE_LINES, late);
+    if (late[15:0] != 16'd0)
+      fail($sformatf("%0d lines released late in the workload", late[15:0]));
+    if (gaps > 0)
+      fail($sformatf("%0d cycles without a pair while lines were owed", gaps));
+    read_expect(REG_IRQ_STATUS, 32'hFF, 32'h01, "IRQ_STATUS after the workload");
+    $display("FIGURE px_per_cycle %0.3f", px_per_cycle_min);
+    $display("FIGURE line_start_latency %0d", latency_max);
+    $display("workload: %0d lines measured, %0d pairs, %0d bursts, %0d beats", latency_lines, pairs_accepted,
+             axi_memory.ar_count, axi_memory.beat_count);
+  endtask
+
+  // TEST: ORIENT
+  task automatic test_orient();
+    sequence_names[0] = "orient_r0_h0";
+    sequence_names[1] = "orient_r0_h1";
+    sequence_names[2] = "orient_r90_h0";
+    sequence_names[3] = "orient_r90_h1";
+    sequence_names[4] = "orient_r180_h0";
+    sequence_names[5] = "orient_r180_h1";
+    sequence_names[6] = "orient_r270_h0";
+    sequence_names[7] = "orient_r270_h1";
+    sequence_names[8] = "orient_r0_v1";
+    sequence_count = 9;
+    tg_hblank = 6;
+    run_sequence("orient");
+    if (frames_checked != 9)
+      fail($sformatf("%0d orient frames checked, expected 9", frames_checked));
+  endtask
+
+  // TEST: TILES
+  task automatic test_tiles();
+    load_case("tiles");
+    program_case();
+    commit(1'b1);
+    run_frame("tiles");
+    run_frame("tiles after reserved headers");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_HEADER, (case_flags & FLAG_BAD_HEADER) ? 32'd1 << IRQ_BAD_HEADER : 32'd0,
+                "BAD_HEADER");
+    clear_irq(IRQ_BAD_HEADER);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_HEADER, 32'd0, "BAD_HEADER cleared");
+  endtask
+
+  // TEST: STALL
+  task automatic test_stall();
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    int          frames_before;
+
+    load_case("rotated");
+    program_case();
+    commit(1'b1);
+
+    ready_percent = 55;
+    run_frame("random px_ready");
+    ready_percent = 100;
+
+    for (int round = 0; round < 2; round++) begin
+      int stall_line;
+      int stall_lines;
+
+      stall_line = round == 0 ? 5 : 14;
+      stall_lines = round == 0 ? 7 : 9;
+      apb.read(REG_LATE_LINES, late_before);
+      gaps = 0;
+      owed_max = 0;
+      gap_check = 1'b1;
+      wait_armed();
+      frames_before = frames_checked;
+      start_frame();
+      wait_lines(stall_line, "stall");
+      wait_mixer_cycles(random_range(1, pairs_per_line - 2));
+      ready_low_until = mix_cycle + longint'(stall_lines * pairs_per_line);
+      wait_frame(frames_before, "stall");
+      gap_check = 1'b0;
+      apb.read(REG_LATE_LINES, late_after);
+      $display("stall at line %0d for %0d line times: %0d lines owed at most, %0d late, %0d gaps",
+               stall_line, stall_lines, owed_max, late_after[15:0] - late_before[15:0], gaps);
+      if (owed_max < stall_lines - 1)
+        fail($sformatf("only %0d lines owed during a stall of %0d line times", owed_max, stall_lines));
+      if (gaps > 0 && late_after[15:0] == late_before[15:0])
+        fail($sformatf("%0d cycles without a pair while owed lines were buffered", gaps));
+    end
+  endtask
+
+  // TEST: AXI
+  task automatic test_axi();
+    load_case("rotated");
+    program_case();
+    axi_memory.latency = 320;
+    axi_memory.stall_percent = 40;
+    axi_memory.error_beat = axi_memory.beat_count + 9;
+    commit(1'b1);
+    run_frame("long latency with an error response");
+    if (axi_memory.error_responses != 1)
+      fail($sformatf("%0d error responses given, expected 1", axi_memory.error_responses));
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_AXI_ERROR, 32'd1 << IRQ_AXI_ERROR, "AXI_ERROR after an error response");
+    clear_irq(IRQ_AXI_ERROR);
+
+    axi_memory.latency = 20;
+    axi_memory.latency_jitter = 80;
+    axi_memory.stall_percent = 25;
+    run_frame("random latency");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_AXI_ERROR, 32'd0, "AXI_ERROR with no error response");
+
+    axi_memory.latency = 2;
+    axi_memory.latency_jitter = 0;
+    axi_memory.stall_percent = 0;
+    run_frame("short latency");
+    $display("axi: %0d bursts, %0d beats", axi_memory.ar_count, axi_memory.beat_count);
+  endtask
+
+  // TEST: MODES
+  task automatic test_modes();
+    int switches;
+
+    load_case("modes");
+    program_case();
+    commit(1'b1);
+    switches = 0;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      run_frame("modes");
+      #(real'(random_range(0, 300000)) / 1000.0);
+      if (frame == 8 || frame == 23 || frame == 41)
+        withdrawn_request(frame == 8 ? 0 : frame == 23 ? 2 : 6);
+      if (frame == 16)
+        request_stopped_source();
+      if (frame < case_frames - 1) begin
+        switch_mode(!mode_hi);
+        switches++;
+      end
+    end
+    $display("modes: %0d frames, %0d switches, the mixer followed %0d times", frames_checked, switches, mixer_switches);
+    if (frames_checked != case_frames || frames_partial != 0)
+      fail($sformatf("%0d of %0d frames whole across mode switches", frames_checked, case_frames));
+    if (switches < 50 || mixer_switches < switches)
+      fail($sformatf("%0d switches, mixer followed %0d", switches, mixer_switches));
+  endtask
+
+  // TEST: RESETS
+  task automatic test_resets();
+    logic [31:0] data;
+    int          frames_before;
+    int          partial_before;
+
+    switch_mode(1'b1);
+    load_case("workload");
+    program_case();
+    commit(1'b1);
+    run_frame("before resets");
+
+    // core reset alone
+    axi_memory.latency = 320;
+    wait_armed();
+    start_frame();
+    wait_lines(20, "core reset");
+    wait_outstanding("core reset");
+    allow_partial = 1'b1;
+    core_reset(12, 1'b1);
+    expect_quiet = 1'b1;
+    #100;
+    if (px_clk_src !== 1'b1 || px_clk_settled !== 1'b1)
+      fail("core reset in func_hi moved the core clock");
+    read_expect(REG_MODE, 32'h301, 32'h301, "MODE after a core reset in func_hi");
+    read_expect(REG_RESYNCS, 32'hFFFF, 32'h0, "RESYNCS after a core reset");
+    read_expect(REG_LATE_LINES, 32'hFFFF, 32'h0, "LATE_LINES after a core reset");
+    run_frame("after core reset");
+    allow_partial = 1'b0;
+    run_frame("second after core reset");
+
+    // fab reset alone
+    axi_memory.latency = 60;
+    clear_irq(IRQ_RESYNC);
+    wait_armed();
+    frames_before = frames_checked;
+    partial_before = frames_partial;
+    start_frame();
+    wait_lines(30, "fab reset");
+    wait_outstanding("fab reset");
+    allow_partial = 1'b1;
+    fab_reset(8);
+    wait (!tg_busy);
+    #2000;
+    run_frame("after fab reset");
+    allow_partial = 1'b0;
+    if (frames_partial != partial_before + 1 && frames_checked != frames_before + 2)
+      fail("frame around the fab reset neither whole nor cut");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, frames_partial > partial_before ? 32'd1 << IRQ_RESYNC : 32'd0,
+                "RESYNC after a fab reset");
+    run_frame("second after fab reset");
+
+    // APB reset alone, with a read in the first cycle after it ends
+    wait_armed();
+    frames_before = frames_checked;
+    start_frame();
+    wait_lines(30, "apb reset");
+    apb.sync();
+    rst_apb_n = 1'b0;
+    repeat (3)
+      apb.sync();
+    if (apb_irq !== 1'b0)
+      fail("apb_irq while rst_apb_n is low");
+    rst_apb_n = 1'b1;
+    apb.allow_wait = 1'b1;
+    begin
+      logic error_response;
+
+      apb.transfer_now(1'b0, REG_CTRL, 32'd0, data, error_response);
+      if (error_response !== 1'b0 || data !== 32'd0)
+        fail($sformatf("first access after the APB reset: CTRL 0x%08h pslverr %0d", data, error_response));
+    end
+    apb.allow_wait = 1'b0;
+    wait_frame(frames_before, "frame across the APB reset");
+    expect_quiet = 1'b1;
+    read_expect(REG_MODE, 32'h301, 32'h301, "MODE after an APB reset");
+    read_expect(REG_ORIENT, 32'hFFFF_FFFF, 32'd0, "ORIENT after an APB reset");
+    read_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'd0, "IRQ_ENABLE after an APB reset");
+    #3000;
+    read_expect(REG_STATUS, 32'h3, 32'h0, "STATUS with ENABLE 0 after an APB reset");
+    program_case();
+    commit(1'b1);
+    run_frame("after APB reset");
+  endtask
+
+  // TEST: RESYNC
+  task automatic test_resync();
+    int frames_before;
+
+    load_case("workload");
+    program_case();
+    axi_memory.latency = 320;
+    commit(1'b1);
+    run_frame("before resync");
+
+    clear_irq(IRQ_RESYNC);
+    allow_partial = 1'b1;
+    wait_armed();
+    tg_resync_line = 30;
+    start_frame();
+    wait (tg_line > tg_resync_line);
+    if (axi_memory.outstanding == 0 || !frame_open)
+      fail("px_frame_start mid-frame met no read outstanding");
+    else
+      $display("px_frame_start at line %0d with %0d bursts outstanding", lines_done, axi_memory.outstanding);
+    wait (!tg_busy);
+    tg_resync_line = -1;
+    run_frame("after resync");
+    allow_partial = 1'b0;
+    if (frames_partial != 1)
+      fail($sformatf("%0d frames cut by px_frame_start mid-frame, expected 1", frames_partial));
+    read_expect(REG_RESYNCS, 32'hFFFF, 32'd1, "RESYNCS after a frame start mid-frame");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd1 << IRQ_RESYNC, "RESYNC event");
+    clear_irq(IRQ_RESYNC);
+    run_frame("second after resync");
+
+    // frame start with nothing prefetched
+    frames_before = frames_checked;
+    tg_hold_last = 1'b1;
+    wait_armed();
+    start_frame();
+    apb.write(REG_CTRL, 32'd0);
+    tg_hold_last = 1'b0;
+    wait_frame(frames_before, "last frame before disable");
+    #2000;
+    expect_quiet = 1'b1;
+    tg_lines = 1;
+    tg_period = pairs_per_line;
+    tg_start = 1'b1;
+    wait (!tg_start && !tg_busy);
+    #1000;
+    read_expect(REG_RESYNCS, 32'hFFFF, 32'd2, "RESYNCS after a frame start in blank");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd1 << IRQ_RESYNC, "RESYNC after a frame start in blank");
+    apb.write(REG_CTRL, 32'd1);
+    run_frame("after enable");
+  endtask
+
+  // TEST: WINDOWS
+  task automatic test_windows();
+    logic [31:0] data;
+
+    sequence_names[0] = "window_left";
+    sequence_names[1] = "window_right";
+    sequence_names[2] = "window_left_r90";
+    sequence_names[3] = "window_right_r90";
+    sequence_count = 4;
+    sequence_disable = 1'b1;
+    run_sequence("windows");
+    if (frames_checked != 4)
+      fail($sformatf("%0d window frames checked, expected 4", frames_checked));
+
+    // window outside the rules
+    #2000;
+    read_expect(REG_STATUS, 32'h1, 32'h0, "STATUS after ENABLE was cleared");
+    clear_irq(IRQ_BAD_WINDOW);
+    load_case("window_bad");
+    program_case();
+    commit(1'b1);
+    expect_quiet = 1'b1;
+    wait_commit_taken();
+    #2000;
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_WINDOW, 32'd1 << IRQ_BAD_WINDOW, "BAD_WINDOW");
+    read_expect(REG_STATUS, 32'h1, 32'h0, "STATUS with a bad window");
+    clear_irq(IRQ_BAD_WINDOW);
+    #2000;
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_WINDOW, 32'd0, "BAD_WINDOW once per commit");
+
+    load_case("window_left");
+    program_case();
+    commit(1'b1);
+    run_frame("window after a bad window");
+  endtask
+
+  // TEST: REGS
+  task automatic check_rw(logic [11:0] address, logic [31:0] mask);
+    logic [31:0] patterns [0:3];
+
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h5A5A_A5A5;
+    patterns[2] = 32'hA5A5_5A5A;
+    patterns[3] = 32'h0000_0000;
+    for (int i = 0; i < 4; i++) begin
+      apb.write(address, patterns[i]);
+      read_expect(address, 32'hFFFF_FFFF, patterns[i] & mask, "read-back");
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [11:0] staged_address [0:14];
+    logic [31:0] staged_mask [0:14];
+    logic [11:0] unmapped [0:10];
+    int          frames_before;
+    int          rises;
+
+    staged_address[0] = 12'h008;   staged_mask[0] = 32'h0000_000F;
+    staged_address[1] = 12'h00C;   staged_mask[1] = 32'h03FF_03FF;
+    staged_address[2] = 12'h010;   staged_mask[2] = 32'h03FF_03FF;
+    staged_address[3] = 12'h014;   staged_mask[3] = 32'hFFFF_FFE0;
+    staged_address[4] = 12'h018;   staged_mask[4] = 32'h0000_00FF;
+    staged_address[5] = 12'h01C;   staged_mask[5] = 32'h000F_FFE0;
+    staged_address[6] = 12'h020;   staged_mask[6] = 32'hFFFF_FF80;
+    staged_address[7] = 12'h024;   staged_mask[7] = 32'h0000_00FF;
+    staged_address[8] = 12'h028;   staged_mask[8] = 32'h000F_FF80;
+    staged_address[9] = 12'h02C;   staged_mask[9] = 32'hFFFF_FFE0;
+    staged_address[10] = 12'h030;  staged_mask[10] = 32'h0000_00FF;
+    staged_address[11] = 12'h034;  staged_mask[11] = 32'h000F_FFE0;
+    staged_address[12] = 12'h038;  staged_mask[12] = 32'hFFFF_FFC0;
+    staged_address[13] = 12'h03C;  staged_mask[13] = 32'h0000_00FF;
+    staged_address[14] = 12'h040;  staged_mask[14] = 32'h000F_FFC0;
+    unmapped[0] = 12'h044;
+    unmapped[1] = 12'h048;
+    unmapped[2] = 12'h04C;
+    unmapped[3] = 12'h064;
+    unmapped[4] = 12'h068;
+    unmapped[5] = 12'h100;
+    unmapped[6] = 12'h800;
+    unmapped[7] = 12'hFFC;
+    unmapped[8] = 12'h001;
+    unmapped[9] = 12'h006;
+    unmapped[10] = 12'h05F;
+
+    // reset values
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    read_expect(REG_MODE, 32'hFFFF_FFFF, 32'h200, "MODE reset value");
+    for (int i = 0; i < 15; i++)
+      read_expect(staged_address[i], 32'hFFFF_FFFF, 32'h0, "staged reset value");
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
+    read_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset value");
+    read_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset value");
+    read_expect(REG_LATE_LINES, 32'hFFFF_FFFF, 32'h0, "LATE_LINES reset value");
+    read_expect(REG_RESYNCS, 32'hFFFF_FFFF, 32'h0, "RESYNCS reset value");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq after reset");
+
+    // read and write
+    for (int i = 0; i < 15; i++)
+      check_rw(staged_address[i], staged_mask[i]);
+    check_rw(REG_IRQ_ENABLE, 32'h0000_00FF);
+    apb.write(REG_CTRL, 32'hFFFF_FFFC);
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL with only undefined bits written");
+    apb.write(REG_MODE, 32'hFFFF_FCFE);
+    read_expect(REG_MODE, 32'hFFFF_FFFF, 32'h200, "MODE with REQ 0 written");
+    apb.write(REG_STATUS, 32'hFFFF_FFFF);
+    apb.write(REG_LATE_LINES, 32'hFFFF_FFFF);
+    apb.write(REG_RESYNCS, 32'hFFFF_FFFF);
+    apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    read_expect(REG_LATE_LINES, 32'hFFFF_FFFF, 32'h0, "LATE_LINES after a write");
+    read_expect(REG_RESYNCS, 32'hFFFF_FFFF, 32'h0, "RESYNCS after a write");
+    read_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after a write of ones");
+
+    // unmapped addresses
+    apb.write(REG_ORIENT, 32'h5);
+    for (int i = 0; i < 11; i++) begin
+      apb.read_expect_error(unmapped[i], data, 1'b1);
+      if (data !== 32'd0)
+        fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], data));
+      apb.write_expect_error(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    read_expect(REG_ORIENT, 32'hFFFF_FFFF, 32'h5, "ORIENT after writes to unmapped addresses");
+    apb.write(REG_ORIENT, 32'h0);
+
+    // mode switch with fetch disabled
+    switch_mode(1'b1);
+    switch_mode(1'b0);
+
+    // staged write while COMMIT is pending, and COMMIT while pending
+    load_case("basic");
+    program_case();
+    commit(1'b1);
+    wait_commit_taken();
+    wait_armed();
+    frames_before = frames_checked;
+    tg_hold_last = 1'b1;
+    start_frame();
+    program_case();
+    commit(1'b1);
+    read_expect(REG_CTRL, 32'h3, 32'h3, "COMMIT pending");
+    read_expect(REG_STATUS, 32'h5, 32'h5, "STATUS with COMMIT pending");
+    apb.write(REG_ORIENT, 32'h6);
+    apb.write(REG_WIN_SIZE, 32'h0002_0001);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_COMMIT_IGNORED, 32'd0, "COMMIT_IGNORED before a second COMMIT");
+    commit(1'b1);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_COMMIT_IGNORED, 32'd1 << IRQ_COMMIT_IGNORED, "COMMIT_IGNORED");
+    read_expect(REG_ORIENT, 32'hFFFF_FFFF, 32'h6, "staged ORIENT while COMMIT is pending");
+    tg_hold_last = 1'b0;
+    wait_frame(frames_before, "frame with COMMIT pending");
+    run_frame("frame of the committed set");
+    read_expect(REG_CTRL, 32'h3, 32'h1, "COMMIT taken at the frame boundary");
+    clear_irq(IRQ_COMMIT_IGNORED);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_COMMIT_IGNORED, 32'd0, "COMMIT_IGNORED cleared");
+
+    // interrupt output
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_FRAME_DONE, 32'd1 << IRQ_FRAME_DONE, "FRAME_DONE");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq with IRQ_ENABLE 0");
+    apb.write(REG_IRQ_ENABLE, 32'd1 << IRQ_FRAME_DONE);
+    apb.sync();
+    if (apb_irq !== 1'b1)
+      fail("no apb_irq with FRAME_DONE enabled and set");
+    apb.write(REG_IRQ_ENABLE, 32'd1 << IRQ_LATE_LINE);
+    apb.sync();
+    if (apb_irq !== 1'b0)
+      fail("apb_irq from a disabled bit");
+    apb.write(REG_IRQ_ENABLE, 32'd1 << IRQ_FRAME_DONE);
+    clear_irq(IRQ_FRAME_DONE);
+    apb.sync();
+    if (apb_irq !== 1'b0)
+      fail("apb_irq after FRAME_DONE was cleared");
+
+    // clear in the cycle of the event: each frame end must still raise apb_irq once
+    rises = 0;
+    for (int frame = 0; frame < 6; frame++) begin
+      logic last_irq;
+
+      wait_armed();
+      frames_before = frames_checked;
+      tg_hold_last = 1'b1;
+      start_frame();
+      wait (tg_line == tg_lines - 1);
+      fork
+        begin
+          #(real'(random_range(20000, 60000)) / 1000.0);
+          tg_hold_last = 1'b0;
+        end
+        begin
+          last_irq = apb_irq;
+          while (apb.psel !== 1'b1)
+            @(posedge clk_apb);
+          while (apb.psel === 1'b1) begin
+            @(posedge clk_apb);
+            if (apb_irq && !last_irq)
+              rises++;
+            last_irq = apb_irq;
+          end
+        end
+        apb.write_burst(REG_IRQ_STATUS, 32'd1 << IRQ_FRAME_DONE, 40);
+      join
+      wait_frame(frames_before, "frame with FRAME_DONE cleared at its end");
+      read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_FRAME_DONE, 32'd0, "FRAME_DONE after the clears");
+    end
+    if (rises != 6)
+      fail($sformatf("%0d apb_irq pulses for 6 frame ends cleared as they came", rises));
+    apb.write(REG_IRQ_ENABLE, 32'd0);
+  endtask
+
+  // TEST: LO
+  task automatic test_lo();
+    load_case("basic");
+    program_case();
+    commit(1'b1);
+    measure = 1'b1;
+    run_frame("func_lo");
+    measure = 1'b0;
+    tg_extra = 3;
+    run_frame("func_lo with strobes beyond the last line");
+    wait (!tg_busy);
+    tg_extra = 0;
+    tg_split = 5;
+    run_frame("func_lo with px_frame_start ahead of line 0");
+    tg_split = 0;
+    run_frame("func_lo after");
+    $display("func_lo: largest strobe to first pair %0d cycles, %0.3f pixels per cycle", latency_max, px_per_cycle_min);
+    read_expect(REG_MODE, 32'h301, 32'h200, "MODE in func_lo");
+  endtask
+
+  // END OF RUN
+  task automatic finish_run(string reason);
+    int total;
+
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (reason != "")
+      fail(reason);
+    if (frame_open && !allow_partial)
+      fail($sformatf("frame open at the end, %0d of %0d pairs", pair_index, expect_pairs));
+    total = errors + apb.errors + axi_memory.errors;
+    $display("SUMMARY test=%s seed=%0d frames=%0d cut=%0d pairs=%0d mismatches=%0d bursts=%0d beats=%0d apb=%0d errors=%0d",
+             test_name, seed, frames_checked, frames_partial, pairs_accepted, mismatches, axi_memory.ar_count,
+             axi_memory.beat_count, apb.transfers, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #2_000_000;
+    finish_run("watchdog: run did not finish in 2 ms");
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h2545_F491 ^ (unsigned'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    axi_memory.random_state = random_state ^ 32'h5bd1_e995;
+    $display("munia_pfe bench: test=%s seed=%0d", test_name, seed);
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_apb_n = 1'b0;
+    start_clocks();
+    startup();
+    case (test_name)
+      "workload": test_workload();
+      "orient":   test_orient();
+      "tiles":    test_tiles();
+      "stall":    test_stall();
+      "axi":      test_axi();
+      "modes":    test_modes();
+      "resets":   test_resets();
+      "resync":   test_resync();
+      "windows":  test_windows();
+      "regs":     test_regs();
+      "lo":       test_lo();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    #200;
+    finish_run("");
+  end
+
+endmodule
