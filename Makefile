@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place place-timing check-floorplan check-floorplan-perturbed
 
 # STAGES
 synth:
@@ -27,6 +27,19 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+# REPORTS
+place-timing: place
+	$(ORFS) vars
+	for mode in func_hi func_lo scan_shift; do \
+	  MODE=$$mode FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/mode_timing.tcl || exit 1; \
+	done
+
 # CHECKS
 check-floorplan: place
-	openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+	$(ORFS) vars
+	FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on settings with the top signal layer moved to M8 must fail.
+check-floorplan-perturbed: place
+	$(ORFS) vars
+	! CHECK_PERTURB=MAX_ROUTING_LAYER=M8 FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -6,12 +6,17 @@ if {![info exists sdc_mode]} {
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCKS
-create_clock -name clk_disp -period 909 [get_ports clk_disp]
-create_clock -name clk_lp -period 1818 [get_ports clk_lp]
-create_clock -name clk_fab -period 1250 [get_ports clk_fab]
-create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+set periods [dict create clk_disp 909 clk_lp 1818 clk_fab 1250 clk_apb 10000]
 if {$sdc_mode in {scan_shift flow}} {
-  create_clock -name clk_test -period 10000 [get_ports clk_test]
+  dict set periods clk_test 10000
+}
+dict for {name period} $periods {
+  create_clock -name $name -period $period [get_ports $name]
+}
+
+# The tester clock is idle in the functional modes, so its port is held low there.
+if {$sdc_mode in {func_hi func_lo}} {
+  set_case_analysis 0 [get_ports clk_test]
 }
 
 # CORE CLOCK SWITCH
@@ -21,7 +26,8 @@ set core_source [dict get {func_hi clk_disp func_lo clk_lp scan_shift clk_test f
 set core_clock $core_source
 
 # In each mode the switch stays on one source, so the inputs of the clock OR that come from the
-# other legs are held low. Only those legs' clocks stop there; their flops keep their clocks.
+# other legs are held low. This stops those legs' clocks at the OR alone, and their flops keep
+# their own clocks.
 if {$sdc_mode ne "flow"} {
   foreach pin [get_pins -of_objects $switch_or -filter {direction == input}] {
     if {$core_source ni [get_full_name [get_fanin -to $pin -startpoints_only -flat]]} {
@@ -36,12 +42,14 @@ if {$tree_built && $sdc_mode in {func_hi func_lo}} {
   create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source \
     -divide_by 1 $switch_out
   set core_clock clk_core
+  dict set periods clk_core [dict get $periods $core_source]
 }
 
 # UNCERTAINTY
-foreach clock [all_clocks] {
-  set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
-  set_clock_uncertainty -hold 10 $clock
+# Setup takes 3% of the period, rounded up to 0.1 ps.
+dict for {name period} $periods {
+  set_clock_uncertainty -setup [expr {ceil(0.3 * $period) / 10.0}] [get_clocks $name]
+  set_clock_uncertainty -hold 10 [get_clocks $name]
 }
 
 if {$tree_built} {
@@ -49,6 +57,7 @@ if {$tree_built} {
 }
 
 # MODE CONTROL
+# The functional modes hold test_mode and scan_en low, and scan shift holds both high.
 if {$sdc_mode in {func_hi func_lo}} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -138,13 +147,13 @@ if {$sdc_mode eq "flow"} {
 
 # Every pair of clocks is asynchronous and crosses through a synchronizer, a Gray-coded pointer
 # or a handshake on held data, so each crossing is bounded by the shorter period with hold cut.
-foreach launch [all_clocks] {
-  foreach capture [all_clocks] {
+dict for {launch launch_period} $periods {
+  dict for {capture capture_period} $periods {
     if {$launch eq $capture} {
       continue
     }
-    set bound [expr {min([get_property $launch period], [get_property $capture period])}]
-    set_max_delay $bound -ignore_clock_latency -from $launch -to $capture
-    set_false_path -hold -from $launch -to $capture
+    set bound [expr {min($launch_period, $capture_period)}]
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }

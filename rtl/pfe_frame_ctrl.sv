@@ -225,7 +225,7 @@ module pfe_frame_ctrl (
         end
       end
       StateWaitStart: begin
-        if (!enable_sync || starved) begin
+        if (starved) begin
           state_next = StateBlank;
         end else if (opening) begin
           state_next = StateRun;

@@ -162,14 +162,16 @@ module pfe_line_reader #(
   // Bank data is registered before any multiplexer, because the read takes 240 ps of the
   // cycle. Luma banks c and c+3 lie in different halves and are never read together, so
   // they share column register c.
-  logic [239:0] column_data [3];
+  logic [2:0][239:0] column_data;
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 3; column++) begin
-      if (!CHROMA && stage_upper[1]) begin
-        column_data[column] <= bank_data[(column + 3) % BANKS][239:0];
-      end else begin
+  for (genvar column = 0; column < 3; column++) begin : g_column
+    if (CHROMA) begin : g_chroma
+      always_ff @(posedge clk) begin
         column_data[column] <= bank_data[column][239:0];
+      end
+    end else begin : g_luma
+      always_ff @(posedge clk) begin
+        column_data[column] <= stage_upper[1] ? bank_data[column + 3][239:0] : bank_data[column][239:0];
       end
     end
   end

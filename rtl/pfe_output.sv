@@ -57,7 +57,7 @@ module pfe_output (
   always_ff @(posedge clk) begin
     if (!rst_n || !frame_run) begin
       lines_strobed <= 13'd0;
-      lines_remain <= 1'b0;
+      lines_remain <= 1'b1;
       lines_owed <= 12'd0;
       line_open <= 1'b0;
       line_begin <= 1'b0;
@@ -131,7 +131,9 @@ module pfe_output (
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (!rst_n) begin
+      px_data <= 60'd0;
+    end else if (out_load) begin
       px_data <= skid_count != 2'd0 ? skid_entry[skid_read_pointer][59:0] : pair_data;
     end
   end

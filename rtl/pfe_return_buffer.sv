@@ -122,6 +122,7 @@ module pfe_return_buffer (
   logic       read_plane;
   logic       data_valid;
   logic       data_plane;
+  logic [1:0] push;
 
   assign read_clear    = ~rd_rst_n | rd_clear;
   assign read_gray_all = {read_gray[1], read_gray[0]};
@@ -129,9 +130,12 @@ module pfe_return_buffer (
 
   for (genvar p = 0; p < 2; p++) begin : g_read
     logic [6:0] pointer_next;
+    logic [6:0] done_pointer;          // words already read out of the register file
+    logic [6:0] done_next;
     logic [1:0] held;                  // beats buffered or being read
 
     assign pointer_next = read_pointer[p] + 7'd1;
+    assign done_next    = done_pointer + 7'd1;
     assign available[p] = write_binary[p] != read_pointer[p];
     assign held_full[p] = held[1];
     assign request[p]   = available[p] & ~held_full[p];
@@ -149,10 +153,21 @@ module pfe_return_buffer (
     always_ff @(posedge rd_clk) begin
       if (read_clear) begin
         read_pointer[p] <= '0;
-        read_gray[p]    <= '0;
       end else if (issue && issue_plane == 1'(p)) begin
         read_pointer[p] <= pointer_next;
-        read_gray[p]    <= pointer_next ^ (pointer_next >> 1);
+      end
+    end
+
+    // A word is handed back to the writer only once its read has happened,
+    // two cycles after the issue, so a slow core clock cannot let the writer
+    // overwrite it first.
+    always_ff @(posedge rd_clk) begin
+      if (read_clear) begin
+        done_pointer <= '0;
+        read_gray[p] <= '0;
+      end else if (push[p]) begin
+        done_pointer <= done_next;
+        read_gray[p] <= done_next ^ (done_next >> 1);
       end
     end
 
@@ -203,7 +218,6 @@ module pfe_return_buffer (
   logic [1:0]   tail_valid;
   logic [255:0] head_data [2];
   logic [255:0] tail_data [2];
-  logic [1:0]   push;
 
   assign push = {data_valid & data_plane, data_valid & ~data_plane};
 

@@ -105,17 +105,14 @@ module pfe_tile_decoder #(
   assign chunk_advance = !chunk_valid || sample_advance;
   assign issue = tile_valid && data_present && chunk_advance;
 
-  // A tile's last cycle drops every beat it touched, so the next tile starts on a fresh beat
-  always_comb begin
-    pop_count = 2'd0;
-    if (issue && !tile_solid) begin
-      if (cycle_last) begin
-        pop_count = span_crosses ? 2'd2 : 2'd1;
-      end else if (span_exhausts) begin
-        pop_count = 2'd1;
-      end
-    end
-  end
+  // A tile's last cycle drops every beat that it touched, so the next tile starts on a fresh
+  // beat. Any other cycle drops beat_word[0] once it is used up.
+  logic pop_first;
+  logic pop_second;
+
+  assign pop_first = issue && !tile_solid && (cycle_last || span_exhausts);
+  assign pop_second = issue && !tile_solid && cycle_last && span_crosses;
+  assign pop_count = {1'b0, pop_first} + {1'b0, pop_second};
 
   assign beat_ready = frame_run && beat_count != 2'd3;
   assign push = beat_valid && beat_ready;

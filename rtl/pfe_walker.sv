@@ -79,15 +79,16 @@ module pfe_walker (
   } walk_state_t;
 
   walk_state_t state;
-  logic [4:0]  step;
+  logic [5:0]  step;
   logic [6:0]  tag_count;
   logic        capture;
   logic        planes_active;
   logic        plane_clear;
-  logic        op_multiply_next;
-  logic        op_base_next;
-  logic        op_start_next;
-  logic        row_bit_next;
+  logic [2:0]  term;
+  logic [3:0]  term_shift;
+  logic        term_first;
+  logic        save_jump;
+  logic        start;
 
   assign capture = (state == WALK_IDLE) & fetch_run_sync;
 
@@ -106,11 +107,11 @@ module pfe_walker (
           end
         end
         WALK_SETUP: begin
-          step <= step + 5'd1;
+          step <= step + 6'd1;
           if (!fetch_run_sync) begin
             step  <= '0;
             state <= WALK_DRAIN;
-          end else if (step == 5'd16) begin
+          end else if (step == 6'd32) begin
             state <= WALK_RUN;
           end
         end
@@ -123,8 +124,8 @@ module pfe_walker (
         WALK_DRAIN: begin
           // The fetch_run synchronizer reads 0 for two cycles after a reset,
           // so its output is trusted only from the third cycle on.
-          if (step != 5'd3) begin
-            step <= step + 5'd1;
+          if (step != 6'd3) begin
+            step <= step + 6'd1;
           end else if (!fetch_run_sync && tag_count == 7'd0) begin
             step  <= '0;
             state <= WALK_FLUSH;
@@ -134,8 +135,8 @@ module pfe_walker (
           // The queue read sides see the cleared write pointers through
           // two-flop synchronizers. Eight cycles of margin keep walker_idle
           // behind them even with a 1.8 ns core clock.
-          step <= step + 5'd1;
-          if (step == 5'd7) begin
+          step <= step + 6'd1;
+          if (step == 6'd7) begin
             state <= WALK_IDLE;
           end
         end
@@ -187,7 +188,7 @@ module pfe_walker (
   end
 
   // GEOMETRY
-  // Three register stages, settled before setup step 2 uses them. The first
+  // Three register stages, settled before setup step 3 uses them. The first
   // tile sits at a window corner, and both walks move inwards from it.
   logic        x_major;
   logic        x_reverse;
@@ -242,33 +243,58 @@ module pfe_walker (
   end
 
   // START ADDRESSES
-  // Row times pitch by shift and add, most significant row bit first (steps
-  // 4 to 14), then the base (15) and the column (16). The operations are
-  // registered here and again in each walk.
-  logic [4:0]  row_index;
-  logic [31:0] row_padded;
+  // Each walk builds two sums with its own adder, driven by these registered
+  // terms: the jump between strips (steps 3 to 13, saved at 16) and the
+  // first address (steps 16 to 28, ready at 32).
+  localparam logic [2:0] TERM_NONE         = 3'd0;
+  localparam logic [2:0] TERM_LINE_PRODUCT = 3'd1;
+  localparam logic [2:0] TERM_STRIP        = 3'd2;
+  localparam logic [2:0] TERM_ROW_PRODUCT  = 3'd3;
+  localparam logic [2:0] TERM_BASE         = 3'd4;
+  localparam logic [2:0] TERM_COLUMN       = 3'd5;
+  localparam logic [2:0] TERM_CORRECTION   = 3'd6;
 
-  assign row_index  = 5'd12 - step;
-  assign row_padded = {21'd0, row_start};
+  logic setup;
+
+  assign setup = state == WALK_SETUP;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_multiply_next <= 1'b0;
-      op_base_next     <= 1'b0;
-      op_start_next    <= 1'b0;
-      row_bit_next     <= 1'b0;
+      term       <= TERM_NONE;
+      term_shift <= '0;
+      term_first <= 1'b0;
+      save_jump  <= 1'b0;
+      start      <= 1'b0;
     end else begin
-      op_multiply_next <= (state == WALK_SETUP) & (step >= 5'd2) & (step <= 5'd12);
-      op_base_next     <= (state == WALK_SETUP) & (step == 5'd13);
-      op_start_next    <= (state == WALK_SETUP) & (step == 5'd14);
-      row_bit_next     <= row_padded[row_index];
+      term       <= TERM_NONE;
+      term_shift <= '0;
+      term_first <= 1'b0;
+      if (setup && step >= 6'd3 && step <= 6'd11) begin
+        term       <= TERM_LINE_PRODUCT;
+        term_shift <= 4'(step - 6'd3);
+        term_first <= step == 6'd3;
+      end else if (setup && step == 6'd12) begin
+        term <= TERM_STRIP;
+      end else if (setup && step == 6'd13) begin
+        term <= TERM_CORRECTION;
+      end else if (setup && step >= 6'd16 && step <= 6'd26) begin
+        term       <= TERM_ROW_PRODUCT;
+        term_shift <= 4'(step - 6'd16);
+        term_first <= step == 6'd16;
+      end else if (setup && step == 6'd27) begin
+        term <= TERM_BASE;
+      end else if (setup && step == 6'd28) begin
+        term <= TERM_COLUMN;
+      end
+      save_jump <= setup & (step == 6'd16);
+      start     <= setup & (step == 6'd31);
     end
   end
 
   // PLANES
   logic        luma_header_request;
   logic [39:5] luma_header_address;
-  logic [2:0]  luma_header_word;
+  logic [2:0]  luma_header_turn;
   logic        luma_payload_request;
   logic [39:7] luma_payload_address;
   logic [1:0]  luma_payload_beats;
@@ -277,7 +303,7 @@ module pfe_walker (
   logic        luma_bad_header;
   logic        chroma_header_request;
   logic [39:5] chroma_header_address;
-  logic [2:0]  chroma_header_word;
+  logic [2:0]  chroma_header_turn;
   logic        chroma_payload_request;
   logic [39:6] chroma_payload_address;
   logic [1:0]  chroma_payload_beats;
@@ -293,10 +319,12 @@ module pfe_walker (
   ) u_luma (
     .clk               (clk),
     .clear             (plane_clear),
-    .op_multiply_next  (op_multiply_next),
-    .row_bit_next      (row_bit_next),
-    .op_base_next      (op_base_next),
-    .op_start_next     (op_start_next),
+    .term              (term),
+    .term_shift        (term_shift),
+    .term_first        (term_first),
+    .save_jump         (save_jump),
+    .start             (start),
+    .row               (row_start),
     .x_major           (x_major),
     .line_reverse      (line_reverse),
     .strip_reverse     (strip_reverse),
@@ -310,14 +338,14 @@ module pfe_walker (
     .payload_pitch     (active_y_pay_pitch),
     .header_request    (luma_header_request),
     .header_address    (luma_header_address),
-    .header_word       (luma_header_word),
+    .header_turn       (luma_header_turn),
     .header_grant      (grant[0]),
     .payload_request   (luma_payload_request),
     .payload_address   (luma_payload_address),
     .payload_beats     (luma_payload_beats),
     .payload_grant     (grant[1]),
     .header_write      (luma_header_write),
-    .header_write_word (head_tag[2:0]),
+    .header_write_turn (head_tag[2:0]),
     .beat_data         (response_data),
     .payload_write     (luma_payload_write),
     .buffer_free       (luma_free),
@@ -332,10 +360,12 @@ module pfe_walker (
   ) u_chroma (
     .clk               (clk),
     .clear             (plane_clear),
-    .op_multiply_next  (op_multiply_next),
-    .row_bit_next      (row_bit_next),
-    .op_base_next      (op_base_next),
-    .op_start_next     (op_start_next),
+    .term              (term),
+    .term_shift        (term_shift),
+    .term_first        (term_first),
+    .save_jump         (save_jump),
+    .start             (start),
+    .row               (row_start),
     .x_major           (x_major),
     .line_reverse      (line_reverse),
     .strip_reverse     (strip_reverse),
@@ -349,14 +379,14 @@ module pfe_walker (
     .payload_pitch     (active_c_pay_pitch),
     .header_request    (chroma_header_request),
     .header_address    (chroma_header_address),
-    .header_word       (chroma_header_word),
+    .header_turn       (chroma_header_turn),
     .header_grant      (grant[2]),
     .payload_request   (chroma_payload_request),
     .payload_address   (chroma_payload_address),
     .payload_beats     (chroma_payload_beats),
     .payload_grant     (grant[3]),
     .header_write      (chroma_header_write),
-    .header_write_word (head_tag[2:0]),
+    .header_write_turn (head_tag[2:0]),
     .beat_data         (response_data),
     .payload_write     (chroma_payload_write),
     .buffer_free       (chroma_free),
@@ -408,7 +438,7 @@ module pfe_walker (
     end
   end
 
-  // Tag: [4] header, [3] plane, [2:0] header word for rotated strips
+  // Tag: [4] header, [3] plane, [2:0] turn of a header beat
   always_comb begin
     request_address = '0;
     request_length  = '0;
@@ -416,7 +446,7 @@ module pfe_walker (
     case (grant_index)
       2'd0: begin
         request_address = {luma_header_address, 5'd0};
-        request_tag     = {2'b10, luma_header_word};
+        request_tag     = {2'b10, luma_header_turn};
       end
       2'd1: begin
         request_address = {luma_payload_address, 7'd0};
@@ -424,7 +454,7 @@ module pfe_walker (
       end
       2'd2: begin
         request_address = {chroma_header_address, 5'd0};
-        request_tag     = {2'b11, chroma_header_word};
+        request_tag     = {2'b11, chroma_header_turn};
       end
       default: begin
         request_address = {chroma_payload_address, 6'd0};

@@ -14,9 +14,9 @@ set placed_odb [setting PLACED_ODB $results/3_place.odb]
 
 set passed 0
 set failed 0
-proc judge {name ok {detail ""}} {
+proc judge {name condition {detail ""}} {
   global passed failed
-  if {$ok} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "PASS $name"
     incr passed
   } else {

@@ -163,7 +163,8 @@ module munia_pfe_tb;
     .pwdata  (apb_pwdata),
     .prdata  (apb_prdata),
     .pready  (apb_pready),
-    .pslverr (apb_pslverr)
+    .pslverr (apb_pslverr),
+    .irq     (apb_irq)
   );
 
   // RUN STATE
@@ -206,9 +207,9 @@ module munia_pfe_tb;
 
   // MIXER
   logic        mixer_on = 1'b0;
-  logic        mix_src = 1'b0;
-  logic        mix_src_next = 1'b0;
-  longint      mix_cycle = 0;
+  logic        mixer_src = 1'b0;
+  logic        mixer_src_next = 1'b0;
+  longint      mixer_cycle = 0;
   logic        follow_on = 1'b1;
   int          follow_wait = 0;
   int          follow_delay = 3;
@@ -220,20 +221,24 @@ module munia_pfe_tb;
   longint      ready_low_until = 0;
 
   // TIMING GENERATOR
-  logic        tg_start = 1'b0;
-  logic        tg_busy = 1'b0;
-  logic        tg_hold_last = 1'b0;
-  logic        tg_abort = 1'b0;
-  int          tg_lines = 0;
-  int          tg_period = 1;
-  int          tg_hblank = 0;
-  int          tg_line = 0;
-  int          tg_count = 0;
-  int          tg_resync_line = -1;
-  int          tg_extra = 0;                       // strobes beyond the frame's lines
-  int          tg_split = 0;                       // cycles from px_frame_start to line 0's strobe
-  int          tg_total = 0;
-  int          tg_frames = 0;
+  logic        timing_start = 1'b0;
+  logic        timing_busy = 1'b0;
+  logic        timing_hold_last = 1'b0;
+  logic        timing_abort = 1'b0;
+  logic        timing_pause = 1'b0;
+  int          timing_lines = 0;
+  int          timing_period = 1;
+  int          timing_blank = 0;                   // blank cycles after every line
+  int          timing_blank_random = 0;            // up to this many more
+  int          timing_line = 0;
+  int          timing_count = 0;
+  int          timing_total = 0;
+  int          timing_resync_line = -1;
+  int          timing_extra = 0;                   // strobes beyond the frame's lines
+  int          timing_split = 0;                   // cycles from px_frame_start to line 0's strobe
+  int          timing_frames = 0;
+  int          stray_strobes = 0;                  // cycles of line and frame strobe outside the timing
+  longint      source_exempt_until = -1;
   longint      strobe_cycle [0:4095];
   int          strobes_seen = 0;
   logic        strobe_in_flight = 1'b0;
@@ -242,6 +247,8 @@ module munia_pfe_tb;
   logic        core_reset_assert = 1'b0;
   logic        core_reset_release = 1'b0;
   logic        release_strobes = 1'b0;
+  logic        core_reset_seen = 1'b0;             // rst_core_n low at the last mixer edge
+  logic [2:0]  reset_reported = 3'b000;
 
   // CHECKER
   logic        frame_open = 1'b0;
@@ -338,7 +345,7 @@ module munia_pfe_tb;
   initial begin
     wait (mixer_on);
     forever begin
-      if (mix_src)
+      if (mixer_src)
         @(posedge clk_disp);
       else
         @(posedge clk_lp);
@@ -351,7 +358,7 @@ module munia_pfe_tb;
   task automatic mixer_edge();
     logic accepted;
 
-    mix_cycle++;
+    mixer_cycle++;
     if (strobe_in_flight)
       strobes_seen++;
     strobe_in_flight = 1'b0;
@@ -360,13 +367,24 @@ module munia_pfe_tb;
     if (monitors_on) begin
       if (!rst_core_n && px_valid)
         fail("px_valid while rst_core_n is low");
-      if (px_valid && px_clk_src !== mix_src)
-        fail($sformatf("px_valid while the core is on source %0d and the mixer on %0d", px_clk_src, mix_src));
+      if (!rst_core_n && core_reset_seen) begin
+        if ((px_sof || px_eol) && !reset_reported[0])
+          fail("px_sof or px_eol not 0 in core reset");
+        if (px_data != 60'd0 && !reset_reported[1])
+          fail("px_data not 0 in core reset");
+        if ((px_clk_src || px_clk_settled) && !reset_reported[2])
+          fail($sformatf("px_clk_src %0d px_clk_settled %0d in core reset", px_clk_src, px_clk_settled));
+        reset_reported |= {px_clk_src || px_clk_settled, px_data != 60'd0, px_sof || px_eol};
+      end
+      if (rst_core_n)
+        reset_reported = 3'b000;
+      if (px_valid && px_clk_src !== mixer_src && mixer_cycle > source_exempt_until)
+        fail($sformatf("px_valid while the core is on source %0d and the mixer on %0d", px_clk_src, mixer_src));
       if (expect_quiet && px_valid)
         fail("px_valid with no frame started");
 
       // held pair
-      if (hold_valid && mix_cycle > exempt_until && rst_core_n) begin
+      if (hold_valid && mixer_cycle > exempt_until && rst_core_n) begin
         if (!px_valid)
           fail($sformatf("px_valid dropped before px_ready (pair %0d)", pair_index));
         else if ({px_sof, px_eol, px_data} !== hold_pair)
@@ -381,7 +399,7 @@ module munia_pfe_tb;
       end
 
       if (gap_check && frame_open && px_ready && !px_valid && lines_done < strobes_seen
-          && mix_cycle > ready_low_until + 2 && mix_cycle > strobe_cycle[lines_done] + 8)
+          && mixer_cycle > ready_low_until + 2 && mixer_cycle > strobe_cycle[lines_done] + 8)
         gaps++;
       if (strobes_seen - lines_done > owed_max)
         owed_max = strobes_seen - lines_done;
@@ -390,9 +408,10 @@ module munia_pfe_tb;
         take_pair();
     end
 
+    core_reset_seen = !rst_core_n;
     mixer_follow();
     timing_generator();
-    if (mix_cycle < ready_low_until)
+    if (mixer_cycle < ready_low_until)
       ready_next = 1'b0;
     else if (ready_percent >= 100)
       ready_next = 1'b1;
@@ -414,8 +433,8 @@ module munia_pfe_tb;
         release_strobes = 1'b0;
       end
     end
-    mix_src = mix_src_next;
-    px_mixer_src = mix_src;
+    mixer_src = mixer_src_next;
+    px_mixer_src = mixer_src;
     px_ready = ready_next;
     px_line_start = line_start_next;
     px_frame_start = frame_start_next;
@@ -423,10 +442,10 @@ module munia_pfe_tb;
 
   // The mixer takes the new source a few of its cycles after the core has settled on it.
   task automatic mixer_follow();
-    if (follow_on && !tg_busy && px_clk_settled === 1'b1 && px_clk_src !== mix_src) begin
+    if (follow_on && !timing_busy && px_clk_settled === 1'b1 && px_clk_src !== mixer_src) begin
       follow_wait++;
       if (follow_wait >= follow_delay) begin
-        mix_src_next = px_clk_src;
+        mixer_src_next = px_clk_src;
         follow_wait = 0;
         follow_delay = random_range(2, 8);
         mixer_switches++;
@@ -439,41 +458,46 @@ module munia_pfe_tb;
   task automatic timing_generator();
     line_start_next = 1'b0;
     frame_start_next = 1'b0;
-    if (tg_abort) begin
-      tg_busy = 1'b0;
-      tg_start = 1'b0;
-      tg_abort = 1'b0;
+    if (timing_abort) begin
+      timing_busy = 1'b0;
+      timing_start = 1'b0;
+      timing_abort = 1'b0;
     end
-    if (tg_start && !tg_busy) begin
-      tg_start = 1'b0;
-      tg_busy = 1'b1;
-      tg_line = 0;
-      tg_count = 0;
-      tg_total = tg_lines + tg_extra;
+    if (timing_start && !timing_busy) begin
+      timing_start = 1'b0;
+      timing_busy = 1'b1;
+      timing_line = 0;
+      timing_count = 0;
+      timing_total = timing_lines + timing_extra;
       strobes_seen = 0;
-      tg_frames++;
-      if (tg_split > 0) begin
+      timing_frames++;
+      if (timing_split > 0) begin
         frame_start_next = 1'b1;
-        tg_count = tg_split;
+        timing_count = timing_split;
       end
     end
-    if (tg_busy) begin
-      if (tg_count > 0) begin
-        tg_count--;
-      end else if (!(tg_hold_last && tg_line == tg_lines - 1)) begin
+    if (stray_strobes > 0) begin
+      line_start_next = 1'b1;
+      frame_start_next = 1'b1;
+      stray_strobes--;
+    end
+    if (timing_busy && !timing_pause) begin
+      if (timing_count > 0) begin
+        timing_count--;
+      end else if (!(timing_hold_last && timing_line == timing_lines - 1)) begin
         line_start_next = 1'b1;
-        frame_start_next = (tg_line == 0 && tg_split == 0) || (tg_line == tg_resync_line);
-        if (tg_line == tg_resync_line)
-          exempt_until = mix_cycle + 8;
-        if (tg_line < 4096)
-          strobe_cycle[tg_line] = mix_cycle + 1;
+        frame_start_next = (timing_line == 0 && timing_split == 0) || (timing_line == timing_resync_line);
+        if (timing_line == timing_resync_line)
+          exempt_until = mixer_cycle + 8;
+        if (timing_line < 4096)
+          strobe_cycle[timing_line] = mixer_cycle + 1;
         strobe_in_flight = 1'b1;
-        tg_line++;
-        tg_count = tg_period - 1;
-        if (tg_hblank > 0)
-          tg_count += random_range(0, tg_hblank);
-        if (tg_line == tg_total)
-          tg_busy = 1'b0;
+        timing_line++;
+        timing_count = timing_period - 1 + timing_blank;
+        if (timing_blank_random > 0)
+          timing_count += random_range(0, timing_blank_random);
+        if (timing_line == timing_total)
+          timing_busy = 1'b0;
       end
     end
   endtask
@@ -482,11 +506,11 @@ module munia_pfe_tb;
   task automatic first_valid(int line);
     longint latency;
 
-    if (line >= 4096 || line >= strobes_seen || strobe_cycle[line] >= mix_cycle) begin
+    if (line >= 4096 || line >= strobes_seen || strobe_cycle[line] >= mixer_cycle) begin
       fail($sformatf("line %0d valid before its strobe", line));
       return;
     end
-    latency = mix_cycle - strobe_cycle[line];
+    latency = mixer_cycle - strobe_cycle[line];
     if (measure) begin
       latency_lines++;
       if (latency > longint'(latency_max))
@@ -512,7 +536,7 @@ module munia_pfe_tb;
       frame_open = 1'b1;
       pair_index = 0;
       lines_done = 0;
-      frame_first_accept = mix_cycle;
+      frame_first_accept = mixer_cycle;
     end else if (!frame_open) begin
       fail($sformatf("pair accepted outside a frame: %015h", px_data));
       return;
@@ -537,7 +561,7 @@ module munia_pfe_tb;
     if (pair_index == expect_pairs) begin
       frame_open = 1'b0;
       frames_checked++;
-      rate = 2.0 * real'(expect_pairs) / real'(mix_cycle - frame_first_accept + 1);
+      rate = 2.0 * real'(expect_pairs) / real'(mixer_cycle - frame_first_accept + 1);
       if (rate < px_per_cycle_min)
         px_per_cycle_min = rate;
     end
@@ -628,11 +652,11 @@ module munia_pfe_tb;
     realtime limit;
 
     limit = $realtime + 20000.0;
-    while (!(px_clk_settled === 1'b1 && px_clk_src === mix_src && mix_src == mode_hi) && $realtime < limit)
+    while (!(px_clk_settled === 1'b1 && px_clk_src === mixer_src && mixer_src == mode_hi) && $realtime < limit)
       #5;
     if ($realtime >= limit)
       fail($sformatf("%s: mixer not on source %0d (core source %0d settled %0d, mixer %0d)", what, mode_hi,
-                     px_clk_src, px_clk_settled, mix_src));
+                     px_clk_src, px_clk_settled, mixer_src));
   endtask
 
   task automatic switch_mode(logic high);
@@ -684,17 +708,53 @@ module munia_pfe_tb;
     wait_matched("stopped source");
   endtask
 
+  // The mixer reports the other source in mid-frame. Once the block has seen it, px_valid must
+  // stay 0, and a line and frame strobe in that time must neither advance nor drop the frame.
+  // px_ready is held low around it because pairs cannot be exchanged across two sources.
+  task automatic mixer_mismatch(int cycles);
+    logic [31:0] resyncs_before;
+    logic [31:0] resyncs_after;
+
+    apb.read(REG_RESYNCS, resyncs_before);
+    clear_irq(IRQ_RESYNC);
+    timing_pause = 1'b1;
+    ready_low_until = mixer_cycle + 64'd1_000_000;
+    wait_mixer_cycles(2);
+    follow_on = 1'b0;
+    exempt_until = mixer_cycle + 64'd1_000_000;
+    source_exempt_until = mixer_cycle + 12;
+    mixer_src_next = !mixer_src;
+    wait (mixer_src !== px_clk_src);
+    wait_mixer_cycles(12);
+    stray_strobes = 2;
+    wait_mixer_cycles(cycles);
+    source_exempt_until = mixer_cycle + 12;
+    mixer_src_next = !mixer_src;
+    wait (mixer_src === px_clk_src);
+    wait_mixer_cycles(12);
+    exempt_until = mixer_cycle + 2;
+    ready_low_until = mixer_cycle;
+    follow_on = 1'b1;
+    timing_pause = 1'b0;
+    #200;
+    apb.read(REG_RESYNCS, resyncs_after);
+    if (resyncs_after[15:0] != resyncs_before[15:0])
+      fail("a frame start with the mixer on the other source counted as a resynchronization");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd0, "RESYNC after strobes with the mixer on the other source");
+  endtask
+
   // FRAMES
   function automatic real prefetch_ns();
     return 500.0 + 40.0 * real'(pairs_per_line) + 4.0 * 1.25 * real'(axi_memory.latency + axi_memory.latency_jitter);
   endfunction
 
   function automatic real frame_timeout_ns();
-    return 30000.0 + 1.818 * real'(expect_lines * (tg_period + tg_hblank + 4)) * 2.0
+    return 30000.0 + 1.818 * real'(expect_lines * (timing_period + timing_blank_random + timing_blank + 4)) * 2.0
            + 1.25 * real'(expect_lines) * real'(axi_memory.latency + axi_memory.latency_jitter);
   endfunction
 
-  // Prefetch starts in blank; the frame start waits until the core reports it and the first strips are in.
+  // Prefetch starts in blank, so the frame start waits until the core reports it and the first
+  // strips are in.
   task automatic wait_armed();
     wait_matched("frame start");
     wait_register(REG_STATUS, 32'h1, 32'h1, 40000.0, "STATUS.FRAME_ACTIVE");
@@ -703,16 +763,16 @@ module munia_pfe_tb;
 
   task automatic start_frame();
     expect_quiet = 1'b0;
-    tg_lines = expect_lines;
-    tg_period = pairs_per_line;
-    tg_start = 1'b1;
-    wait (!tg_start);
+    timing_lines = expect_lines;
+    timing_period = pairs_per_line;
+    timing_start = 1'b1;
+    wait (!timing_start);
   endtask
 
   task automatic wait_frame(int frames_before, string label);
     realtime limit;
 
-    limit = $realtime + frame_timeout_ns() + 1.818 * real'(ready_low_until > mix_cycle ? ready_low_until - mix_cycle : 0);
+    limit = $realtime + frame_timeout_ns() + 1.818 * real'(ready_low_until > mixer_cycle ? ready_low_until - mixer_cycle : 0);
     while (frames_checked == frames_before && $realtime < limit)
       #10;
     if (frames_checked == frames_before)
@@ -741,8 +801,8 @@ module munia_pfe_tb;
   task automatic wait_mixer_cycles(int count);
     longint target;
 
-    target = mix_cycle + longint'(count);
-    wait (mix_cycle >= target);
+    target = mixer_cycle + longint'(count);
+    wait (mixer_cycle >= target);
   endtask
 
   // The event must meet the frame in mid-traffic: frame open and reads in flight.
@@ -759,7 +819,7 @@ module munia_pfe_tb;
   endtask
 
   // Runs the cases one after another. Each next set is written and committed while the last
-  // frame of the case frames_before waits for its last strobe, so the core takes it at that frame's end.
+  // frame of the case before waits for its last strobe, so the core takes it at that frame's end.
   string sequence_names [0:15];
   int    sequence_count = 0;
   logic  sequence_disable = 1'b0;                  // clear ENABLE during the last frame
@@ -777,11 +837,11 @@ module munia_pfe_tb;
         handover = (frame == case_frames - 1) && (k < sequence_count - 1);
         wait_armed();
         frames_before = frames_checked;
-        tg_hold_last = handover || (sequence_disable && k == sequence_count - 1 && frame == case_frames - 1);
+        timing_hold_last = handover || (sequence_disable && k == sequence_count - 1 && frame == case_frames - 1);
         start_frame();
-        if (!handover && tg_hold_last) begin
+        if (!handover && timing_hold_last) begin
           apb.write(REG_CTRL, 32'd0);
-          tg_hold_last = 1'b0;
+          timing_hold_last = 1'b0;
         end
         if (handover) begin
           load_regs(sequence_names[k + 1]);
@@ -789,7 +849,7 @@ module munia_pfe_tb;
           commit(1'b1);
           read_expect(REG_CTRL, 32'h3, 32'h3, "COMMIT pending during a frame");
           read_expect(REG_STATUS, 32'h5, 32'h5, "STATUS during a frame with COMMIT pending");
-          tg_hold_last = 1'b0;
+          timing_hold_last = 1'b0;
         end
         wait_frame(frames_before, label);
         if (handover)
@@ -803,7 +863,7 @@ module munia_pfe_tb;
   task automatic core_reset(int cycles, logic strobes_after);
     core_reset_assert = 1'b1;
     wait (!rst_core_n);
-    tg_abort = 1'b1;
+    timing_abort = 1'b1;
     wait_mixer_cycles(cycles);
     release_strobes = strobes_after;
     core_reset_release = 1'b1;
@@ -878,7 +938,7 @@ module munia_pfe_tb;
     sequence_names[7] = "orient_r270_h1";
     sequence_names[8] = "orient_r0_v1";
     sequence_count = 9;
-    tg_hblank = 6;
+    timing_blank_random = 6;
     run_sequence("orient");
     if (frames_checked != 9)
       fail($sformatf("%0d orient frames checked, expected 9", frames_checked));
@@ -923,10 +983,15 @@ module munia_pfe_tb;
       gap_check = 1'b1;
       wait_armed();
       frames_before = frames_checked;
+      timing_hold_last = round == 1;
       start_frame();
+      if (round == 1) begin
+        apb.write(REG_CTRL, 32'd0);
+        timing_hold_last = 1'b0;
+      end
       wait_lines(stall_line, "stall");
       wait_mixer_cycles(random_range(1, pairs_per_line - 2));
-      ready_low_until = mix_cycle + longint'(stall_lines * pairs_per_line);
+      ready_low_until = mixer_cycle + longint'(stall_lines * pairs_per_line);
       wait_frame(frames_before, "stall");
       gap_check = 1'b0;
       apb.read(REG_LATE_LINES, late_after);
@@ -937,6 +1002,25 @@ module munia_pfe_tb;
       if (gaps > 0 && late_after[15:0] == late_before[15:0])
         fail($sformatf("%0d cycles without a pair while owed lines were buffered", gaps));
     end
+
+    // late lines: the frame opens as soon as its prefetch starts, behind 400 ns reads
+    #1000;
+    read_expect(REG_STATUS, 32'h3, 32'h0, "STATUS with ENABLE cleared");
+    clear_irq(IRQ_LATE_LINE);
+    apb.read(REG_LATE_LINES, late_before);
+    axi_memory.latency = 320;
+    apb.write(REG_CTRL, 32'd1);
+    wait_register(REG_STATUS, 32'h1, 32'h1, 5000.0, "STATUS.FRAME_ACTIVE");
+    frames_before = frames_checked;
+    start_frame();
+    wait_frame(frames_before, "late lines");
+    apb.read(REG_LATE_LINES, late_after);
+    $display("late frame: %0d lines late", late_after[15:0] - late_before[15:0]);
+    if (late_after[15:0] == late_before[15:0])
+      fail("no line counted late in a frame opened 400 ns before its data");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_LATE_LINE, 32'd1 << IRQ_LATE_LINE, "LATE_LINE");
+    axi_memory.latency = 6;
+    run_frame("after late lines");
   endtask
 
   // TEST: AXI
@@ -947,7 +1031,21 @@ module munia_pfe_tb;
     axi_memory.stall_percent = 40;
     axi_memory.error_beat = axi_memory.beat_count + 9;
     commit(1'b1);
-    run_frame("long latency with an error response");
+    wait_armed();
+    begin
+      int          frames_before;
+      logic [31:0] status;
+
+      frames_before = frames_checked;
+      start_frame();
+      wait_lines(2, "walker busy");
+      while (axi_memory.outstanding == 0 && frame_open)
+        @(posedge clk_fab);
+      apb.read(REG_STATUS, status);
+      if (axi_memory.outstanding > 0 && status[1] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h with reads outstanding", status));
+      wait_frame(frames_before, "long latency with an error response");
+    end
     if (axi_memory.error_responses != 1)
       fail($sformatf("%0d error responses given, expected 1", axi_memory.error_responses));
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_AXI_ERROR, 32'd1 << IRQ_AXI_ERROR, "AXI_ERROR after an error response");
@@ -975,7 +1073,20 @@ module munia_pfe_tb;
     commit(1'b1);
     switches = 0;
     for (int frame = 0; frame < case_frames; frame++) begin
-      run_frame("modes");
+      if (frame == 30) begin
+        int frames_before;
+
+        wait_armed();
+        frames_before = frames_checked;
+        timing_blank = 2 * pairs_per_line;
+        start_frame();
+        wait_lines(3, "mixer on the other source");
+        mixer_mismatch(20);
+        wait_frame(frames_before, "frame across a mixer source mismatch");
+        timing_blank = 0;
+      end else begin
+        run_frame("modes");
+      end
       #(real'(random_range(0, 300000)) / 1000.0);
       if (frame == 8 || frame == 23 || frame == 41)
         withdrawn_request(frame == 8 ? 0 : frame == 23 ? 2 : 6);
@@ -1035,7 +1146,7 @@ module munia_pfe_tb;
     wait_outstanding("fab reset");
     allow_partial = 1'b1;
     fab_reset(8);
-    wait (!tg_busy);
+    wait (!timing_busy);
     #2000;
     run_frame("after fab reset");
     allow_partial = 1'b0;
@@ -1050,7 +1161,10 @@ module munia_pfe_tb;
     frames_before = frames_checked;
     start_frame();
     wait_lines(30, "apb reset");
+    apb.write(REG_IRQ_ENABLE, 32'd1 << IRQ_FRAME_DONE);
     apb.sync();
+    if (apb_irq !== 1'b1)
+      fail("no apb_irq from FRAME_DONE before the APB reset");
     rst_apb_n = 1'b0;
     repeat (3)
       apb.sync();
@@ -1091,15 +1205,15 @@ module munia_pfe_tb;
     clear_irq(IRQ_RESYNC);
     allow_partial = 1'b1;
     wait_armed();
-    tg_resync_line = 30;
+    timing_resync_line = 30;
     start_frame();
-    wait (tg_line > tg_resync_line);
+    wait (timing_line > timing_resync_line);
     if (axi_memory.outstanding == 0 || !frame_open)
       fail("px_frame_start mid-frame met no read outstanding");
     else
       $display("px_frame_start at line %0d with %0d bursts outstanding", lines_done, axi_memory.outstanding);
-    wait (!tg_busy);
-    tg_resync_line = -1;
+    wait (!timing_busy);
+    timing_resync_line = -1;
     run_frame("after resync");
     allow_partial = 1'b0;
     if (frames_partial != 1)
@@ -1111,18 +1225,18 @@ module munia_pfe_tb;
 
     // frame start with nothing prefetched
     frames_before = frames_checked;
-    tg_hold_last = 1'b1;
+    timing_hold_last = 1'b1;
     wait_armed();
     start_frame();
     apb.write(REG_CTRL, 32'd0);
-    tg_hold_last = 1'b0;
+    timing_hold_last = 1'b0;
     wait_frame(frames_before, "last frame before disable");
     #2000;
     expect_quiet = 1'b1;
-    tg_lines = 1;
-    tg_period = pairs_per_line;
-    tg_start = 1'b1;
-    wait (!tg_start && !tg_busy);
+    timing_lines = 1;
+    timing_period = pairs_per_line;
+    timing_start = 1'b1;
+    wait (!timing_start && !timing_busy);
     #1000;
     read_expect(REG_RESYNCS, 32'hFFFF, 32'd2, "RESYNCS after a frame start in blank");
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd1 << IRQ_RESYNC, "RESYNC after a frame start in blank");
@@ -1132,8 +1246,6 @@ module munia_pfe_tb;
 
   // TEST: WINDOWS
   task automatic test_windows();
-    logic [31:0] data;
-
     sequence_names[0] = "window_left";
     sequence_names[1] = "window_right";
     sequence_names[2] = "window_left_r90";
@@ -1160,10 +1272,26 @@ module munia_pfe_tb;
     #2000;
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_WINDOW, 32'd0, "BAD_WINDOW once per commit");
 
+    check_bad_window(32'h0, 32'h0002_0000, "W 0");
+    check_bad_window(32'h0, 32'h0000_0004, "H 0");
+    check_bad_window(32'h1, 32'h0002_0002 | (32'd271 << 16), "ROT 90 with a line of 271 tiles");
+    check_bad_window(32'h2, 32'h0001_0101, "ROT 180 with a line of 257 tiles");
+
     load_case("window_left");
     program_case();
     commit(1'b1);
     run_frame("window after a bad window");
+  endtask
+
+  task automatic check_bad_window(logic [31:0] orient, logic [31:0] size, string what);
+    apb.write(REG_ORIENT, orient);
+    apb.write(REG_WIN_SIZE, size);
+    commit(1'b1);
+    wait_commit_taken();
+    #1000;
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_WINDOW, 32'd1 << IRQ_BAD_WINDOW, {"BAD_WINDOW for ", what});
+    read_expect(REG_STATUS, 32'h3, 32'h0, {"STATUS for ", what});
+    clear_irq(IRQ_BAD_WINDOW);
   endtask
 
   // TEST: REGS
@@ -1267,7 +1395,7 @@ module munia_pfe_tb;
     wait_commit_taken();
     wait_armed();
     frames_before = frames_checked;
-    tg_hold_last = 1'b1;
+    timing_hold_last = 1'b1;
     start_frame();
     program_case();
     commit(1'b1);
@@ -1279,7 +1407,7 @@ module munia_pfe_tb;
     commit(1'b1);
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_COMMIT_IGNORED, 32'd1 << IRQ_COMMIT_IGNORED, "COMMIT_IGNORED");
     read_expect(REG_ORIENT, 32'hFFFF_FFFF, 32'h6, "staged ORIENT while COMMIT is pending");
-    tg_hold_last = 1'b0;
+    timing_hold_last = 1'b0;
     wait_frame(frames_before, "frame with COMMIT pending");
     run_frame("frame of the committed set");
     read_expect(REG_CTRL, 32'h3, 32'h1, "COMMIT taken at the frame boundary");
@@ -1311,13 +1439,13 @@ module munia_pfe_tb;
 
       wait_armed();
       frames_before = frames_checked;
-      tg_hold_last = 1'b1;
+      timing_hold_last = 1'b1;
       start_frame();
-      wait (tg_line == tg_lines - 1);
+      wait (timing_line == timing_lines - 1);
       fork
         begin
           #(real'(random_range(20000, 60000)) / 1000.0);
-          tg_hold_last = 1'b0;
+          timing_hold_last = 1'b0;
         end
         begin
           last_irq = apb_irq;
@@ -1338,23 +1466,42 @@ module munia_pfe_tb;
     if (rises != 6)
       fail($sformatf("%0d apb_irq pulses for 6 frame ends cleared as they came", rises));
     apb.write(REG_IRQ_ENABLE, 32'd0);
+
+    // ENABLE cleared with a frame prefetched: that frame still runs, and no later one starts
+    wait_armed();
+    apb.write(REG_CTRL, 32'd0);
+    #1000;
+    read_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.FRAME_ACTIVE of the prefetched frame after ENABLE was cleared");
+    run_frame("prefetched frame after ENABLE was cleared");
+    #2000;
+    read_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after the last frame with ENABLE 0");
   endtask
 
   // TEST: LO
   task automatic test_lo();
+    int frames_before;
+
     load_case("basic");
     program_case();
     commit(1'b1);
     measure = 1'b1;
     run_frame("func_lo");
     measure = 1'b0;
-    tg_extra = 3;
+    timing_extra = 3;
     run_frame("func_lo with strobes beyond the last line");
-    wait (!tg_busy);
-    tg_extra = 0;
-    tg_split = 5;
+    wait (!timing_busy);
+    timing_extra = 0;
+    timing_split = 5;
     run_frame("func_lo with px_frame_start ahead of line 0");
-    tg_split = 0;
+    timing_split = 0;
+    wait_armed();
+    frames_before = frames_checked;
+    timing_blank = 2 * pairs_per_line;
+    start_frame();
+    wait_lines(6, "mixer on the other source");
+    mixer_mismatch(30);
+    wait_frame(frames_before, "frame across a mixer source mismatch");
+    timing_blank = 0;
     run_frame("func_lo after");
     $display("func_lo: largest strobe to first pair %0d cycles, %0.3f pixels per cycle", latency_max, px_per_cycle_min);
     read_expect(REG_MODE, 32'h301, 32'h200, "MODE in func_lo");
