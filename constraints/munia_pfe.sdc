@@ -57,13 +57,16 @@ if {$tree_built} {
 }
 
 # MODE CONTROL
-# The functional modes hold test_mode and scan_en low, and scan shift holds both high.
+# The functional modes hold test_mode and scan_en low, and scan shift holds both high. While the
+# chains shift, the tester also holds every reset released.
+set resets [get_ports {rst_core_n rst_fab_n rst_apb_n}]
 if {$sdc_mode in {func_hi func_lo}} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "scan_shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 $resets
 }
 
 # DRIVERS AND LOADS
@@ -122,18 +125,27 @@ if {$sdc_mode eq "flow"} {
 
 # ASYNCHRONOUS INPUTS AND OUTPUTS
 set async_bound 909
-set async_in [get_ports {rst_core_n rst_fab_n rst_apb_n}]
-if {$sdc_mode eq "flow"} {
-  set async_in [concat $async_in [get_ports {test_mode scan_en}]]
+
+# Resets assert asynchronously and release through a synchronizer in each domain, so in the
+# functional modes they are bounded by the shortest period, not budgeted.
+if {$sdc_mode in {func_hi func_lo}} {
+  set_max_delay $async_bound -ignore_clock_latency -from $resets
+  set_false_path -hold -from $resets
 }
 
-# Resets assert asynchronously and release through a synchronizer in each domain (in test mode
-# they reach the registers directly), so they are bounded by the shortest period, not budgeted.
-set_max_delay $async_bound -ignore_clock_latency -from $async_in
-set_false_path -hold -from $async_in
+# The flow bounds the test controls as well. With test_mode free it also sees the test-mode
+# paths from the pins to the outputs, which no mode times against a bound, so those are cut.
+if {$sdc_mode eq "flow"} {
+  set async_in [concat $resets [get_ports {test_mode scan_en}]]
+  set_max_delay $async_bound -ignore_clock_latency -from $async_in
+  set_false_path -hold -from $async_in
+  set_false_path -from $async_in -to [all_outputs]
+}
 
-# Scan outputs only carry data in shift, so in the functional modes they are bounded alone.
+# Scan pins only carry data in shift, so in the functional modes they are bounded alone.
 if {$sdc_mode in {func_hi func_lo}} {
+  set_max_delay $async_bound -ignore_clock_latency -from $scan_in
+  set_false_path -hold -from $scan_in
   set_max_delay $async_bound -ignore_clock_latency -to $scan_out
   set_false_path -hold -to $scan_out
 }

@@ -1,5 +1,3 @@
-# Run from the project root: openroad -exit scripts/check_floorplan.tcl
-# CHECK_PERTURB=NAME=VALUE checks a copy of the flow settings with that one value changed.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -34,6 +32,7 @@ proc some {items} {
 }
 
 # FLOW SETTINGS
+# CHECK_PERTURB=NAME=VALUE checks a copy of the settings with one value changed, which must fail.
 if {[info exists ::env(CHECK_PERTURB)]} {
   lassign [split $::env(CHECK_PERTURB) =] name value
   set copy build/flow/check/[file tail $settings_file]
@@ -41,7 +40,7 @@ if {[info exists ::env(CHECK_PERTURB)]} {
   set channel [open $settings_file]
   set text [read $channel]
   close $channel
-  if {![regsub -line "^set env\\($name\\) .*$" $text "set env($name) \"$value\"" text]} {
+  if {![regsub -all -line "^set env\\($name\\) .*$" $text "set env($name) \"$value\"" text]} {
     error "$name is not among the flow settings"
   }
   set channel [open $copy w]
@@ -290,18 +289,23 @@ foreach inst $macros {
 judge "soft blockages at channel mouths" {![llength $wrong]} [some $wrong]
 
 # Rows, and so standard cells, keep the halo around every macro.
+set keep_out {}
+foreach macro $macros {
+  lassign [box $macro] lx ly ux uy
+  set hx [expr {int($halo_x * $dbu)}]
+  set hy [expr {int($halo_y * $dbu)}]
+  lappend keep_out [list [expr {$lx - $hx}] [expr {$ly - $hy}] [expr {$ux + $hx}] [expr {$uy + $hy}] [$macro getName]]
+}
 set wrong {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
   }
   lassign [box $inst] clx cly cux cuy
-  foreach macro $macros {
-    lassign [box $macro] lx ly ux uy
-    set hx [expr {int($halo_x * $dbu)}]
-    set hy [expr {int($halo_y * $dbu)}]
-    if {$clx < $ux + $hx && $cux > $lx - $hx && $cly < $uy + $hy && $cuy > $ly - $hy} {
-      lappend wrong "[$inst getName] by [$macro getName]"
+  foreach area $keep_out {
+    lassign $area lx ly ux uy name
+    if {$clx < $ux && $cux > $lx && $cly < $uy && $cuy > $ly} {
+      lappend wrong "[$inst getName] by $name"
     }
   }
 }
@@ -424,13 +428,19 @@ judge "supply mesh on M8 and M9, straps down to every macro" {![llength $wrong]}
 # in one clock tree, found by tracing clock pins back through buffers and clock gates to the
 # clock OR of the switch or of a test mux.
 proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+  global drivers
+  if {![dict exists $drivers $net]} {
+    set found ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set found $iterm
+      }
     }
+    dict set drivers $net $found
   }
-  return ""
+  return [dict get $drivers $net]
 }
+set drivers {}
 
 proc through {iterm} {
   set master [[[$iterm getInst] getMaster] getName]

@@ -1,6 +1,3 @@
-# Run from the project root: MODE=func_hi openroad -exit scripts/mode_timing.tcl
-# Times one mode's constraints on a database of the flow at the slow corner, with placement
-# parasitics. The flow itself times the union of the modes.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -8,6 +5,7 @@ proc setting {name default} {
   return $default
 }
 
+# One mode's constraints at the slow corner, where the flow times the union of the modes.
 set mode $::env(MODE)
 set odb [setting PLACED_ODB build/flow/results/asap7/munia_pfe/base/3_place.odb]
 set reports [setting FLOW_REPORTS build/flow/reports/asap7/munia_pfe/base]
