@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place place-timing check-floorplan check-floorplan-perturbed
+.PHONY: ci synth floorplan place place-timing check-floorplan check-floorplan-perturbed
 
 # STAGES
 synth:
@@ -43,3 +43,7 @@ check-floorplan: place
 check-floorplan-perturbed: place
 	$(ORFS) vars
 	! CHECK_PERTURB=MAX_ROUTING_LAYER=M8 FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh

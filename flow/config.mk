@@ -58,9 +58,22 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/scan_chains.txt
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CTS
+# Clock cells are SLVT by name. The tree hooks place the switch and test muxes at the clock pins,
+# hang the macro clock pins on the register tree, and repair setup and hold once the constraints
+# have been read again with the tree built.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM inputs need 50 ps of hold, and the placement estimate reads hold a little better than
+# extraction does.
+export HOLD_SLACK_MARGIN = 15

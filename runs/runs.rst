@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is at SS
+(0.63 V, 100 C) in func_hi unless the record says otherwise, with placement
+parasitics before the tree and no repair after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `r01 <r01_synthesis_lanes.rst>`_
+     - 85d1c1e
+     - synthesis, LUMA_LANES 4 and 8
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 11,287 (4 lanes), 11,460 (8 lanes)
+   * - `r02 <r02_first_placement.rst>`_
+     - f873fcd
+     - detailed placement
+     - -148.9
+     - -50.92
+     - not read
+     - n/a
+     - n/a
+     - not read
+   * - `r02 <r02_first_placement.rst>`_
+     - 85d1c1e
+     - detailed placement
+     - -39.6
+     - -0.172
+     - +10.5
+     - n/a
+     - n/a
+     - 38,757 design area (57%)
