@@ -1,0 +1,81 @@
+# Munia-PFE
+
+Munia-PFE is the surface fetch stage of one video pipe of a phone display controller. It reads a
+10-bit 4:2:0 surface stored as compressed 8x8 tiles (a luma plane and an interleaved Cb/Cr plane,
+each with a header surface) over a 256-bit AXI4 read port, decodes the tiles, turns them by 0, 90,
+180 or 270 degrees with optional flips through strip buffers, and delivers 4:4:4 pixels to the
+layer mixer, two per core cycle. The core clock is 1.1 GHz in func_hi and 550 MHz in func_lo,
+chosen by a glitch-free switch inside the block. The block is one flat level, `munia_pfe`, in
+ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
+scan and clock scripts.
+
+![Placement, commit 85d1c1e](runs/r02_place.png)
+
+The picture is the placed design of run r02 (cells coloured by unit, macros grey).
+
+## Status
+
+Not signed off. The design is complete in RTL, passes its bench, and has been placed at full
+size; the clock trees, routing, GDS and the full sign-off run are open.
+
+| target (the specification's) | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0 | bench test=workload, 0db404f |
+| line-start strobe to first valid pixel | at most 8 core cycles | 2 | bench test=workload, 0db404f |
+| setup, func_hi at SS, placement parasitics | 0 ps | -39.6 ps | r02, 85d1c1e |
+| setup, func_lo at SS, placement parasitics | 0 ps | +222 ps | r02, 85d1c1e |
+| setup, scan_shift at SS, placement parasitics | 0 ps | +677 ps | r02, 85d1c1e |
+| setup and hold at SS and FF with OCV, routed | 0 ps | not measured (no routed database) | open |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | not measured (no tree) | open |
+| clk_fab insertion | at most 350 ps | not measured | open |
+| skew per tree | at most 80 ps | not measured | open |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.0%, 285.9 x 238.1 um core | r02, 85d1c1e |
+| signal layers | M1 to M7, M8 and M9 for power | set in the flow and checked; not routed yet | r02 |
+| SLVT share | at most 35% of cells | 13.3% at synthesis | r02, 85d1c1e |
+| static IR drop | at most 2% per rail | not measured | open |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | switch test 65 switches pass (RTL and gate netlist); bench test=modes passes | tests/switch, 0db404f |
+| size | about 50,000 cells | 89,939 synthesized | r01, 85d1c1e |
+
+## Open items
+
+- Clock trees, routing, GDS and the full `make signoff` run (insertion, skew, routed timing at
+  every corner, IR drop, DRC and LVS) have not been run.
+- func_hi misses 909 ps by 39.6 ps at placement before repair; the worst paths are in the chroma
+  decoder's bit extraction and the pixel port's reach back into the upsampler.
+- The design has 89,939 synthesized cells against about 50,000 in the requirements (run r01).
+- Mutants: the bench catches 21 of 30 drawn mutants over all modules (bar 26); better tests are
+  being written (signoff/pending).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; top `munia_pfe` |
+| tb/ | self-checking top-level testbench and the macro models |
+| model/ | reference model and the generator of tests/cases/ |
+| tests/ | generated cases, the clock switch test |
+| constraints/ | SDC for func_hi, func_lo and scan_shift |
+| flow/ | ORFS configuration and the project's Tcl hooks |
+| scripts/ | the project's own checks and reports |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| doc/ | specification, interface specification, design review |
+| runs/ | table of runs and their records |
+
+## Tools
+
+The project needs the machine's installed tools: the `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys
+(read_slang built in), Verilator, Icarus Verilog, Python 3 and KLayout's Python module. Nothing is
+downloaded.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, switch test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, floorplan and supply checks, `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place` | the flow's stages (ORFS results under build/flow/) |
+| `make place-timing` | placed timing per mode at SS |
+| `python3 model/gen_cases.py` | regenerates tests/cases/ |
+| `tests/switch/run.sh` | the clock switch test |
+
+build/ holds every generated result and is not committed; a checkout rebuilds it.
