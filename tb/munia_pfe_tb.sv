@@ -502,6 +502,33 @@ module munia_pfe_tb;
     end
   endtask
 
+  // CORE CLOCK AT THE PORT
+  // The pixel port is registered on the core clock, which is one source behind gates, so every
+  // change falls on a rising source edge. px_clk_src names the leg that is on, so it must change
+  // on an edge of the source it then names. px_valid also drops when the core reset asserts.
+  realtime disp_edge = -1.0;
+  realtime lp_edge = -1.0;
+
+  always @(posedge clk_disp)
+    disp_edge = $realtime;
+
+  always @(posedge clk_lp)
+    lp_edge = $realtime;
+
+  function automatic logic on_edge(realtime edge_time);
+    return $realtime - edge_time < 0.0005;
+  endfunction
+
+  always @(px_clk_src) begin
+    if (monitors_on && rst_core_n && !on_edge(px_clk_src ? disp_edge : lp_edge))
+      fail($sformatf("px_clk_src became %0d off a rising edge of %s", px_clk_src, px_clk_src ? "clk_disp" : "clk_lp"));
+  end
+
+  always @(px_clk_settled or px_sof or px_eol or px_data or px_valid) begin
+    if (monitors_on && rst_core_n && !on_edge(disp_edge) && !on_edge(lp_edge))
+      fail("a pixel port output changed off a rising source edge");
+  end
+
   // LINE RELEASE AND LATENCY
   task automatic first_valid(int line);
     longint latency;
@@ -608,6 +635,11 @@ module munia_pfe_tb;
       if (case_regs[i] === REGS_END)
         break;
       apb.write(case_regs[i][43:32], case_regs[i][31:0]);
+    end
+    for (int i = 0; i < REGS_MAX; i++) begin
+      if (case_regs[i] === REGS_END)
+        break;
+      read_expect(case_regs[i][43:32], 32'hFFFF_FFFF, case_regs[i][31:0], "staged register read back");
     end
   endtask
 
@@ -963,7 +995,7 @@ module munia_pfe_tb;
     logic [31:0] late_after;
     int          frames_before;
 
-    load_case("rotated");
+    load_case("workload");
     program_case();
     commit(1'b1);
 
@@ -971,12 +1003,13 @@ module munia_pfe_tb;
     run_frame("random px_ready");
     ready_percent = 100;
 
+    // the second stall is long enough to fill the rotation and return buffers
     for (int round = 0; round < 2; round++) begin
       int stall_line;
       int stall_lines;
 
-      stall_line = round == 0 ? 5 : 14;
-      stall_lines = round == 0 ? 7 : 9;
+      stall_line = round == 0 ? 5 : 30;
+      stall_lines = round == 0 ? 7 : 24;
       apb.read(REG_LATE_LINES, late_before);
       gaps = 0;
       owed_max = 0;
@@ -1061,6 +1094,35 @@ module munia_pfe_tb;
     axi_memory.latency_jitter = 0;
     axi_memory.stall_percent = 0;
     run_frame("short latency");
+
+    // fetch slower than the output, so the reader keeps reaching strips still being written
+    begin
+      int          frames_before;
+      logic [31:0] late;
+
+      timing_hold_last = 1'b1;
+      wait_armed();
+      frames_before = frames_checked;
+      start_frame();
+      apb.write(REG_CTRL, 32'd0);
+      timing_hold_last = 1'b0;
+      wait_frame(frames_before, "last rotated frame");
+      #1000;
+      switch_mode(1'b1);
+      load_case("workload");
+      program_case();
+      axi_memory.latency = 320;
+      axi_memory.stall_percent = 90;
+      commit(1'b1);
+      wait_register(REG_STATUS, 32'h1, 32'h1, 5000.0, "STATUS.FRAME_ACTIVE");
+      frames_before = frames_checked;
+      start_frame();
+      wait_frame(frames_before, "fetch slower than the output");
+      apb.read(REG_LATE_LINES, late);
+      $display("slow fetch: %0d lines late", late[15:0]);
+    end
+    axi_memory.latency = 6;
+    axi_memory.stall_percent = 0;
     $display("axi: %0d bursts, %0d beats", axi_memory.ar_count, axi_memory.beat_count);
   endtask
 
@@ -1156,6 +1218,31 @@ module munia_pfe_tb;
                 "RESYNC after a fab reset");
     run_frame("second after fab reset");
 
+    // core reset as the next prefetch starts, at a few distances from the frame end
+    axi_memory.latency = 6;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_armed();
+      frames_before = frames_checked;
+      start_frame();
+      wait (frames_checked > frames_before);
+      wait_mixer_cycles(3 + 5 * attempt);
+      core_reset(6, 1'b0);
+    end
+    run_frame("after core resets at prefetch start");
+
+    // fab reset with a frame prefetched: the frame may open short, and the next is whole
+    wait_armed();
+    fab_reset(8);
+    #3000;
+    allow_partial = 1'b1;
+    wait_armed();
+    start_frame();
+    wait (!timing_busy);
+    #3000;
+    run_frame("after a fab reset with a frame prefetched");
+    allow_partial = 1'b0;
+    run_frame("second after a fab reset with a frame prefetched");
+
     // APB reset alone, with a read in the first cycle after it ends
     wait_armed();
     frames_before = frames_checked;
@@ -1190,6 +1277,53 @@ module munia_pfe_tb;
     program_case();
     commit(1'b1);
     run_frame("after APB reset");
+
+    // two resets together leave the switch alone, all three are power-on
+    together_reset(1'b1, 1'b0, 1'b1);
+    if (px_clk_src !== 1'b1)
+      fail("core and APB resets together moved the core clock");
+    read_expect(REG_MODE, 32'h301, 32'h301, "MODE after core and APB resets together");
+    together_reset(1'b0, 1'b1, 1'b1);
+    read_expect(REG_MODE, 32'h301, 32'h301, "MODE after fab and APB resets together");
+    together_reset(1'b1, 1'b1, 1'b1);
+    mode_hi = 1'b0;
+    wait_matched("power-on reset");
+    read_expect(REG_MODE, 32'hFFFF_FFFF, 32'h200, "MODE after power-on reset");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after power-on reset");
+    program_case();
+    commit(1'b1);
+    run_frame("func_lo after power-on reset");
+  endtask
+
+  task automatic together_reset(logic core, logic fab, logic apb_domain);
+    if (core) begin
+      core_reset_assert = 1'b1;
+      wait (!rst_core_n);
+    end
+    if (fab) begin
+      @(posedge clk_fab);
+      #0.2;
+      rst_fab_n = 1'b0;
+    end
+    if (apb_domain) begin
+      apb.sync();
+      rst_apb_n = 1'b0;
+    end
+    #60;
+    if (apb_domain) begin
+      apb.sync();
+      rst_apb_n = 1'b1;
+    end
+    if (fab) begin
+      @(posedge clk_fab);
+      #0.2;
+      rst_fab_n = 1'b1;
+    end
+    if (core) begin
+      core_reset_release = 1'b1;
+      wait (rst_core_n);
+    end
+    #200;
   endtask
 
   // TEST: RESYNC
@@ -1487,10 +1621,14 @@ module munia_pfe_tb;
     measure = 1'b1;
     run_frame("func_lo");
     measure = 1'b0;
+    clear_irq(IRQ_LATE_LINE);
     timing_extra = 3;
     run_frame("func_lo with strobes beyond the last line");
     wait (!timing_busy);
     timing_extra = 0;
+    #200;
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_LATE_LINE, 32'd0, "LATE_LINE after strobes beyond the last line");
+    read_expect(REG_LATE_LINES, 32'hFFFF, 32'd0, "LATE_LINES after strobes beyond the last line");
     timing_split = 5;
     run_frame("func_lo with px_frame_start ahead of line 0");
     timing_split = 0;
@@ -1531,8 +1669,8 @@ module munia_pfe_tb;
 
   // WATCHDOG
   initial begin
-    #2_000_000;
-    finish_run("watchdog: run did not finish in 2 ms");
+    #500_000;
+    finish_run("watchdog: run did not finish in 500 us");
   end
 
   // MAIN

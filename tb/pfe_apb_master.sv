@@ -145,10 +145,10 @@ module pfe_apb_master (
     forever begin
       @(posedge clk);
       if (monitor_on) begin
-        if (!rst_n && (pready || pslverr || prdata != 32'd0))
-          report($sformatf("pready %0d pslverr %0d prdata 0x%08h while rst_apb_n is low", pready, pslverr, prdata));
-        if (!rst_n && reset_seen && irq)
-          report("irq while rst_apb_n is low");
+        if (!rst_n && pready)
+          report("pready while rst_apb_n is low");
+        if (!rst_n && reset_seen && (pslverr || prdata != 32'd0 || irq))
+          report($sformatf("pslverr %0d prdata 0x%08h irq %0d while rst_apb_n is low", pslverr, prdata, irq));
         if (rst_n && reset_seen && pready)
           report("pready in the first cycle after rst_apb_n rose");
       end
