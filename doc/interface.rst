@@ -96,7 +96,7 @@ Clock clk_fab, reset rst_fab_n.
      - in
      - 1
      - ignored
-     - not read, the beat count comes from the request
+     - ends each burst, and the walker then retires that burst's tag
    * - m_axi_rvalid
      - in
      - 1

@@ -90,7 +90,8 @@ module pfe_frame_ctrl (
 
   logic        frame_start_q;
   logic        line_start_q;
-  logic        mixer_src_q;
+  logic        mixer_match_q;
+  logic        mixer_src_sync;
 
   logic        enable_sync;
   logic        pending_sync;
@@ -131,15 +132,26 @@ module pfe_frame_ctrl (
     if (!rst_n) begin
       frame_start_q <= 1'b0;
       line_start_q  <= 1'b0;
-      mixer_src_q   <= 1'b0;
+      mixer_match_q <= 1'b0;
     end else begin
       frame_start_q <= px_frame_start;
       line_start_q  <= px_line_start;
-      mixer_src_q   <= px_mixer_src;
+      mixer_match_q <= (mixer_src_sync == disp_on_sync);
     end
   end
 
   // SYNCHRONIZERS
+  // The mixer drives px_mixer_src from its own clock, which is the other source while the two
+  // sides disagree, so it passes a synchronizer like any foreign input.
+  pfe_sync #(
+    .WIDTH (1)
+  ) u_sync_mixer_src (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (px_mixer_src),
+    .data_out (mixer_src_sync)
+  );
+
   pfe_sync #(
     .WIDTH (1)
   ) u_sync_enable (
@@ -203,11 +215,14 @@ module pfe_frame_ctrl (
     end
   end
 
-  assign px_clk_src     = disp_on_sync;
-  assign px_clk_settled = settled_q;
+  // In power-on reset the switch holds the core clock off, so these flops may never see their
+  // reset; the reset synchronizer's output gates them instead.
+  assign px_clk_src     = disp_on_sync & rst_n;
+  assign px_clk_settled = settled_q & rst_n;
 
-  // Strobes count only while the mixer runs on our source
-  assign mixer_match = (mixer_src_q == disp_on_sync);
+  // Strobes count only while the mixer runs on our source. The match is registered with the
+  // strobes, because px_enable reaches the pixel port's handshake and the line gate.
+  assign mixer_match = mixer_match_q;
   assign px_enable   = mixer_match;
 
   // FRAME SEQUENCE

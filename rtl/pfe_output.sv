@@ -90,8 +90,10 @@ module pfe_output (
   assign skid_pop = out_load && skid_count != 2'd0;
   assign skid_push = pass && !(out_load && skid_count == 2'd0);
 
+  // Every passing pair is written into the free entry, and only the pointers and the count
+  // depend on the port, so px_ready does not reach the entries' enables.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (pass) begin
       skid_entry[skid_write_pointer] <= {pair_eof, pair_eol, pair_sof, pair_data};
     end
   end

@@ -35,16 +35,16 @@ module pfe_upsampler (
   logic         word_line_last;
   logic         word_frame_last;
   logic [3:0]   pair_index;
+  logic         word_end;            // pair_index is the word's last pair
   logic         first_pending;       // no pair of the frame sent yet
 
-  logic         pair_advance;
+  logic [1:0]   queue_count;
   logic         produce;
-  logic         word_end;
   logic         take_words;
 
-  assign pair_advance = !pair_valid || pair_ready;
-  assign produce = word_valid && pair_advance;
-  assign word_end = pair_index == last_pair;
+  // Production depends on the queue's own count only, so that the output gate and the pixel
+  // port never reach the word registers in the same cycle.
+  assign produce = word_valid && queue_count != 2'd2;
   assign take_words = (!word_valid || (produce && word_end)) && luma_word_valid && chroma_word_valid;
   assign luma_word_ready = take_words;
   assign chroma_word_ready = take_words;
@@ -53,6 +53,8 @@ module pfe_upsampler (
     if (!rst_n || !frame_run) begin
       word_valid <= 1'b0;
       pair_index <= 4'd0;
+      word_end <= 1'b0;
+      first_pending <= 1'b1;
     end else begin
       if (take_words) begin
         word_valid <= 1'b1;
@@ -61,6 +63,13 @@ module pfe_upsampler (
       end
       if (produce) begin
         pair_index <= word_end ? 4'd0 : pair_index + 4'd1;
+        first_pending <= 1'b0;
+      end
+      // A new word starts at pair 0 and has at least 4 pairs
+      if (take_words) begin
+        word_end <= 1'b0;
+      end else if (produce) begin
+        word_end <= pair_index + 4'd1 == last_pair;
       end
     end
   end
@@ -87,27 +96,41 @@ module pfe_upsampler (
   assign cb = chroma_word[pair_index*20 +: 10];
   assign cr = chroma_word[pair_index*20+10 +: 10];
 
-  // PAIR REGISTER
+  // PAIR QUEUE
+  logic [62:0] queue_entry [2];      // {eof, eol, sof, data}
+  logic        queue_write_pointer;
+  logic        queue_read_pointer;
+  logic        queue_pop;
+
+  assign queue_pop = pair_valid && pair_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !frame_run) begin
-      pair_valid <= 1'b0;
-      first_pending <= 1'b1;
-    end else if (pair_advance) begin
-      pair_valid <= produce;
-      if (produce) begin
-        first_pending <= 1'b0;
-      end
+    if (produce) begin
+      queue_entry[queue_write_pointer] <= {word_end && word_frame_last,
+                                           word_end && word_line_last,
+                                           first_pending,
+                                           luma_late, cb, cr, luma_early, cb, cr};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (produce) begin
-      pair_data <= {luma_late, cb, cr, luma_early, cb, cr};
-      pair_sof <= first_pending;
-      pair_eol <= word_end && word_line_last;
-      pair_eof <= word_end && word_frame_last;
+    if (!rst_n || !frame_run) begin
+      queue_count <= 2'd0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, produce} - {1'b0, queue_pop};
+      if (produce) begin
+        queue_write_pointer <= !queue_write_pointer;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= !queue_read_pointer;
+      end
     end
   end
+
+  assign pair_valid = queue_count != 2'd0;
+  assign {pair_eof, pair_eol, pair_sof, pair_data} = queue_entry[queue_read_pointer];
 
   assign idle = !word_valid && !pair_valid;
 

@@ -89,6 +89,7 @@ module pfe_walker (
   logic        term_first;
   logic        save_jump;
   logic        start;
+  logic        idle_q;
 
   assign capture = (state == WALK_IDLE) & fetch_run_sync;
 
@@ -147,7 +148,17 @@ module pfe_walker (
   assign planes_active = (state == WALK_SETUP) | (state == WALK_RUN);
   assign plane_clear   = ~rst_n | ~planes_active;
   assign queue_clear   = state == WALK_FLUSH;
-  assign walker_idle   = (state == WALK_IDLE) & rst_n;
+
+  // Registered, so that no decode of the state reaches the core's synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= state == WALK_IDLE;
+    end
+  end
+
+  assign walker_idle   = idle_q & rst_n;
 
   // CONFIGURATION CAPTURE
   // Held data from the core clock, taken once fetch_run_sync is seen.
