@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 DESIGN_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_WORK = $(CURDIR)/build/flow
@@ -27,6 +27,26 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+.PHONY: cts route final gds eco clock-tree clock-tree-perturbed
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# The final stage also streams the GDS.
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
+
+# Timing repair on the routed database as its own flow variant, then the stock final report and GDS.
+eco: final
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # REPORTS
 place-timing: place
 	$(ORFS) vars
@@ -47,3 +67,17 @@ check-floorplan-perturbed: place
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# Insertion delay and skew per tree and mode, on the latest database with a tree.
+CLOCK_TREE = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	FLOW_SETTINGS=$(FLOW_WORK)/objects/asap7/munia_pfe/base/vars.tcl \
+	openroad -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree_report.tcl
+
+clock-tree: cts
+	$(ORFS) vars
+	$(CLOCK_TREE)
+
+# The same report on the placed database, which has no tree, must fail.
+clock-tree-perturbed: place
+	$(ORFS) vars
+	! CLOCK_TREE_ODB=$(FLOW_RESULTS)/3_place.odb $(CLOCK_TREE)

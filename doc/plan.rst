@@ -311,7 +311,11 @@ Tile decoders
 * Each lane extracts its sample from a two-beat window at ``offset + lane * w``. The offset
   update (offset plus LANES times w, with the beat advance when it passes 256) is the
   decoder's one-cycle loop. It holds only that adder and compare, and the extractors and the
-  saturating add are pipelined behind it.
+  saturating add are pipelined behind it. The end of the next span (offset plus LANES times
+  w) is kept in a register beside the offset, so the beat advance starts from flops, and the
+  extraction takes two stages, a byte step and then the last three bits.
+* The beats of a tile sit in a small circular queue, and only its pointers move when a beat
+  is used up, so retiring a beat reaches no data register.
 * The next tile's descriptor is loaded while the current tile decodes, and a tile's payload
   always starts on a fresh beat. A tile change therefore costs no cycle.
 * The output is a sample stream to the rotation buffer with the index of the first sample
@@ -399,6 +403,10 @@ word takes luma samples 2p and 2p+1 and chroma pair p. Each chroma pair therefor
 2x2 luma block that it covers, the two pixels of a pair here and two output lines through the
 line reader. The pixel is Y [29:20], Cb [19:10], Cr [9:0], and the earlier
 pixel of the pair goes in [29:0].
+
+The pairs leave through a two-entry queue whose ready depends only on its own count. The
+pixel port's px_ready and the mixer match therefore reach the output register and the queue
+pointers, never the 240-bit word registers behind them.
 
 We replicate rather than filter. A filter across lines needs chroma lines of the
 neighbouring strips, which the chroma banks cannot hold. A filter along lines alone would

@@ -44,3 +44,12 @@ parasitics before the tree and no repair after placement.
      - n/a
      - n/a
      - 38,757 design area (57%)
+   * - `r03 <r03_datapath_timing.rst>`_
+     - 4bf175a, pass 3
+     - detailed placement
+     - +13.5
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - 36,934 chip area at synthesis, macros included
