@@ -11,8 +11,9 @@ plan in the same way.
 
 Severity is high when the case breaks the function or a target of the requirements, medium
 when it gives a visible fault or fails in a reachable corner or test, and low for a quality
-difference that no target covers. A cover marked planned has not run yet, and at this stage
-no cover has run.
+difference that no target covers. The status names the runs that pass on the design as it
+stands. A cover marked planned, not run has not run yet. The clock tree report and the
+routed timing have not run, so the rows that rest on them stay open.
 
 Plan review
 ===========
@@ -34,8 +35,9 @@ Plan review
      - medium
      - Chroma is replicated over its 2x2 luma block in both directions, so no pixel needs
        chroma from outside its window.
-     - test=orient, a surface fetched as two adjacent windows
-     - planned
+     - test=windows, a surface fetched as two adjacent windows at ROT 0 and ROT 90, checked
+       against the model
+     - test=windows
    * - 2
      - LUMA_LANES 2, ROT 0, 1,920-pixel lines, one idle cycle per tile. A tile takes 33
        cycles (1.94 pixels per cycle), the reader falls 240 cycles behind per strip, and
@@ -43,16 +45,17 @@ Plan review
      - medium
      - The next descriptor is loaded during the current tile, so a tile change costs no
        cycle. LUMA_LANES is 4 or 8 only.
-     - test=workload, px_per_cycle at ROT 90 and 0
-     - planned
+     - test=workload, px_per_cycle at ROT 90 and no gap while lines are owed. No run
+       measures the rate at ROT 0.
+     - test=workload (2.0 pixels per cycle at ROT 90)
    * - 3
      - A horizontal chroma edge (Cb 0 above, 1,000 below) was replicated at ROT 0 and
        filtered to 250 and 750 at ROT 90, so the rotated picture was not the turned one.
      - low
      - Replication in both directions. A filter across lines would need two strips and a
        line, 810 words against the 768 of the chroma banks.
-     - test=orient, edges along both axes
-     - planned
+     - test=orient, the eight orientations and FLIP_V against the model
+     - test=orient
    * - 4
      - In func_hi, rst_core_n fell while clk_disp was high, reset both leg enables at once
        and gave a 45.5 ps pulse, and the core came back on clk_lp with func_hi requested.
@@ -64,8 +67,9 @@ Plan review
        make, a withdrawn request brings the old leg back, and a frame starts only once the
        switch has settled.
      - tests/switch, with a reset during a switch and a request withdrawn while the new
-       source is stopped. test=resets and test=modes
-     - planned
+       source is stopped. test=resets (core reset in func_hi keeps the mode) and test=modes
+       (withdrawn requests, a request for a stopped clk_disp)
+     - tests/switch, test=resets, test=modes
    * - 5
      - func_hi, raw tiles, 400 ns read latency, about 41 beats in flight. A core reset
        emptied the queues but the walker's tags survived, so the returning beats became the
@@ -73,8 +77,9 @@ Plan review
      - high
      - On a core reset or a resynchronization the walker stops, discards the returning data,
        clears the queues' write side and reports idle. The next frame waits for that.
-     - test=resets and test=resync, with reads outstanding
-     - planned
+     - test=resets and test=resync, with reads outstanding, then frames checked against the
+       model
+     - test=resets, test=resync
    * - 6
      - A delta header with w = 12. The walker fetched 3 beats, the decoder took the width as
        reserved and none, and the 3 beats became the next tile's payload.
@@ -82,15 +87,15 @@ Plan review
      - The walker classifies each header once. A reserved header is a solid tile of 0 with
        no fetch, and the descriptor carries the beat count.
      - test=tiles, reserved modes and widths followed by normal tiles
-     - planned
+     - test=tiles
    * - 7
      - At 4K120 (3.70 us lines), px_ready was held low for 20 us. Of five strobes the fifth
        was lost, so every later line came one line late and the frame ended in a
        resynchronization.
      - medium
      - The owed-line counter has 12 bits, enough for a whole frame.
-     - test=stall, px_ready low for more than five line times
-     - planned
+     - test=stall, px_ready low for 7 and 24 line times
+     - test=stall
    * - 8
      - clk_disp through ICGx2 (rise 59.6, fall 51.9 ps at SS) and OR2x2 (66.0, 68.3 ps) has
        a high phase of about 449 ps on every cycle, with no switch at all, against the
@@ -100,7 +105,7 @@ Plan review
        50% duty, and asks that every output pulse be a whole phase of a source. The cells'
        duty distortion is judged by the pulse-width slack in timing.
      - tests/switch, and the pulse-width slack in every mode at sign-off
-     - planned
+     - tests/switch. Pulse-width slack planned, not run
    * - 9
      - func_hi at SS. ICG, OR2 and an AO22 test mux cost 101 to 162 ps before the tree, sinks
        in the north corners lay about 350 um away at 0.49 to 0.67 ps/um, and two fanout
@@ -110,8 +115,8 @@ Plan review
        folded into the switch (three ICGs into one OR3), clock cells are SLVT, the trunk runs
        on M6 and M7, north macros are S or FS, SRAM clock pins hang on the register tree,
        and every core sink lies within about 300 um of the clock pins.
-     - scripts/clock_tree_report.tcl per mode, and scripts/check_floorplan.py
-     - planned
+     - scripts/clock_tree_report.tcl per mode, and scripts/check_floorplan.tcl
+     - planned, not run
    * - 10
      - In func_hi the clk_disp leg's synchronizer near the pins (20 to 40 ps of latency) and
        the core registers (320 to 340 ps) were both on clk_disp. Skew read about 300 ps
@@ -121,7 +126,7 @@ Plan review
        with the switch flops left on the source clocks. Skew is measured per tree, and the
        signals between switch and core pass synchronizers with a written bound.
      - scripts/clock_tree_report.tcl per tree and mode, and the crossings check at sign-off
-     - planned
+     - planned, not run
 
 Later cases
 ===========
@@ -144,23 +149,29 @@ Later cases
      - A four-phase request and acknowledge. The core acknowledges only while no frame is
        open and opens none until it has dropped the acknowledge, and the select follows
        MODE.REQ only while it is acknowledged.
-     - test=modes with requests timed against px_frame_start, and tests/switch
-     - planned
+     - test=modes, the frame start of a prefetched frame swept from about 3 core cycles before
+       the MODE.REQ write to 17 after it, in both modes. Every pair is checked, and
+       px_clk_src and px_clk_settled must hold from a frame's first pair to its last.
+       tests/switch for the legs.
+     - test=modes, tests/switch
    * - 12
      - After a switch to func_lo the mixer still ran on clk_disp and could not see the change.
        Its strobes and px_ready then came from the other source, unsynchronized.
      - high
      - New ports px_clk_src, px_clk_settled and px_mixer_src. A frame opens only when the
        sources match, and otherwise the strobes are ignored and px_valid is 0.
-     - test=modes
-     - planned
+     - test=modes, the mixer follows every switch a few cycles late, and once a whole
+       frame of strobes comes on the old source. test=lo and test=modes, the mixer leaves
+       in mid-frame. No pair may come out and no strobe may count.
+     - test=modes, test=lo
    * - 13
      - In func_hi an APB reset alone cleared MODE.REQ to 0, and the select followed it to
        clk_lp at the next blank, a switch that software had not asked for.
      - medium
      - The select is reset only at power-on, and MODE.REQ resets to the current select.
-     - test=resets, APB reset in func_hi
-     - planned
+     - test=resets, APB reset alone in mid-frame in func_hi. The frame ends whole on
+       clk_disp and MODE reads func_hi during and after it.
+     - test=resets
    * - 14
      - The plan did not say when a frame's fetch starts. Started at px_frame_start, line 0
        at ROT 90 would wait for a whole strip of up to 270 tiles to be fetched and decoded,
@@ -168,16 +179,19 @@ Later cases
      - high
      - The next frame is prefetched in blank and px_frame_start only releases the output.
        After a dropped frame the prefetch starts once the walker is idle.
-     - test=workload (line_start_latency includes line 0), and test=resync
-     - planned
+     - Line 0 of each frame started once its prefetch is in goes out 2 cycles after its
+       strobe, in ten runs. That includes frames after a commit (test=workload), after a
+       frame end and a resynchronization (test=resync), and after resets (test=resets).
+     - test=workload, test=resync, test=resets
    * - 15
      - A core reset alone cleared the core's copy of the configuration. Every later frame was
        then a 0 x 0 window and disabled until software committed again, while the registers
        still read the old values.
      - medium
      - The active configuration is held in core flops that only power-on resets.
-     - test=resets, core reset then frames without a new COMMIT
-     - planned
+     - test=resets, half of another set staged without COMMIT, a core reset in mid-frame,
+       then frames of the committed set without a new COMMIT
+     - test=resets
    * - 16
      - Software committed, then wrote WIN_POS for the next change before the core reached a
        frame boundary. The core copied the live registers and fetched the old window size at
@@ -185,5 +199,6 @@ Later cases
      - medium
      - COMMIT captures a snapshot, and later writes go to the staged set only. A COMMIT
        while one is pending is ignored and raises COMMIT_IGNORED.
-     - test=regs
-     - planned
+     - test=regs and test=orient, staged writes and a second COMMIT while one is pending.
+       The next frame has the snapshot, and COMMIT_IGNORED is raised.
+     - test=regs, test=orient

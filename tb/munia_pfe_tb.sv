@@ -272,6 +272,17 @@ module munia_pfe_tb;
   logic        gap_check = 1'b0;
   int          gaps = 0;
   int          owed_max = 0;
+  logic        frame_source = 1'b0;                // px_clk_src at the frame's first pair
+  logic        frame_reset_seen = 1'b0;            // core reset since the frame's first pair
+  logic        line0_check = 1'b0;
+  int          line0_frames = 0;
+
+  // MODE REQUEST AGAINST FRAME START
+  realtime     mode_write_time = 0.0;
+  realtime     frame_start_time = 0.0;
+  logic        catch_frame_start = 1'b0;
+  int          races_opened [0:1] = '{0, 0};
+  int          races_waited [0:1] = '{0, 0};
 
   // CLOCKS
   task automatic start_clocks();
@@ -361,6 +372,10 @@ module munia_pfe_tb;
     mixer_cycle++;
     if (strobe_in_flight)
       strobes_seen++;
+    if (catch_frame_start && px_frame_start) begin
+      frame_start_time = $realtime;
+      catch_frame_start = 1'b0;
+    end
     strobe_in_flight = 1'b0;
     accepted = px_valid && px_ready;
 
@@ -529,6 +544,22 @@ module munia_pfe_tb;
       fail("a pixel port output changed off a rising source edge");
   end
 
+  // A frame runs on one settled source from its first pair to its last. A core reset ends the
+  // frame on the block's side, so a frame cut by one is exempt from then on.
+  always @(negedge rst_core_n)
+    frame_reset_seen = 1'b1;
+
+  always @(px_clk_src or px_clk_settled) begin
+    if (monitors_on && rst_core_n && frame_open && !frame_reset_seen)
+      fail($sformatf("px_clk_src %0d px_clk_settled %0d changed inside a frame (pair %0d)", px_clk_src,
+                     px_clk_settled, pair_index));
+  end
+
+  always @(posedge clk_apb) begin
+    if (apb_psel && apb_penable && apb_pwrite && apb_paddr == REG_MODE)
+      mode_write_time = $realtime;
+  end
+
   // LINE RELEASE AND LATENCY
   task automatic first_valid(int line);
     longint latency;
@@ -538,6 +569,11 @@ module munia_pfe_tb;
       return;
     end
     latency = mixer_cycle - strobe_cycle[line];
+    if (line == 0 && line0_check) begin
+      line0_frames++;
+      if (latency != 2)
+        fail($sformatf("line 0 of a prefetched frame valid %0d cycles after its strobe, expected 2", latency));
+    end
     if (measure) begin
       latency_lines++;
       if (latency > longint'(latency_max))
@@ -564,6 +600,8 @@ module munia_pfe_tb;
       pair_index = 0;
       lines_done = 0;
       frame_first_accept = mixer_cycle;
+      frame_source = px_clk_src;
+      frame_reset_seen = 1'b0;
     end else if (!frame_open) begin
       fail($sformatf("pair accepted outside a frame: %015h", px_data));
       return;
@@ -775,6 +813,98 @@ module munia_pfe_tb;
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd0, "RESYNC after strobes with the mixer on the other source");
   endtask
 
+  // MODE REQUEST ACROSS A FRAME START
+  // The prefetched frame's px_frame_start is sampled at an offset from the edge that writes
+  // MODE.REQ: 4 and 2 core cycles before it, then 0 and 2 after, then cycle by cycle on both sides of
+  // the request reaching the core one APB cycle later. The frame either opens on the old source and
+  // the switch waits for its end, or it waits and opens whole on the new source. Strobes the mixer
+  // sends meanwhile on the old source must open nothing.
+  task automatic frame_across_request(int step);
+    logic        target;
+    real         period;
+    real         offset_ns;
+    int          cycles;
+    int          frames_before;
+    int          offset_cycles;
+
+    target = !mode_hi;
+    period = mode_hi ? 0.909 : 1.818;
+    cycles = step < 4 ? 2 * step - 4 : int'(10.0 / period) + step - 6;
+    offset_ns = (real'(cycles) + 0.5) * period;
+    wait_armed();
+    frames_before = frames_checked;
+    line0_check = 1'b1;
+    fork
+      apb.write(REG_MODE, {31'd0, target});
+      begin
+        // psel rises 1 ns after the setup edge, and the write completes 2 APB cycles after it
+        wait (apb_psel === 1'b1);
+        #(19.0 + offset_ns - 2.0 * period);
+        catch_frame_start = 1'b1;
+        start_frame();
+        wait (!catch_frame_start);
+      end
+    join
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd1 << IRQ_MODE_DONE, 20000.0, "MODE_DONE across a frame start");
+    offset_cycles = int'((frame_start_time - mode_write_time) / period + 1000.5) - 1000;
+    if (frames_checked > frames_before) begin
+      races_opened[mode_hi]++;
+      if (frame_source !== mode_hi)
+        fail($sformatf("frame opened before the request ran on source %0d", frame_source));
+      $display("frame start %0d core cycles after the MODE.REQ write: frame on the old source", offset_cycles);
+    end else begin
+      races_waited[mode_hi]++;
+      wait (!timing_busy);
+      wait_mixer_cycles(4);
+      if (frames_checked != frames_before || frame_open)
+        fail("frame opened by strobes on the old source after the switch");
+      $display("frame start %0d core cycles after the MODE.REQ write: frame waited for the new source", offset_cycles);
+    end
+    clear_irq(IRQ_MODE_DONE);
+    mode_hi = target;
+    wait_matched("request across a frame start");
+    read_expect(REG_MODE, 32'h301, {22'd0, 1'b1, target, 7'd0, target}, "MODE after a request across a frame start");
+    if (frames_checked == frames_before) begin
+      start_frame();
+      wait_frame(frames_before, "frame after a request across its start");
+      if (frame_source !== target)
+        fail($sformatf("frame that waited for the switch ran on source %0d", frame_source));
+    end
+    line0_check = 1'b0;
+  endtask
+
+  // The mixer follows a switch late. A whole frame of strobes on the old source must neither open
+  // the prefetched frame nor count as a resynchronization.
+  task automatic mixer_behind_switch();
+    logic        target;
+    logic [31:0] resyncs_before;
+    logic [31:0] resyncs_after;
+
+    target = !mode_hi;
+    clear_irq(IRQ_RESYNC);
+    apb.read(REG_RESYNCS, resyncs_before);
+    follow_on = 1'b0;
+    apb.write(REG_MODE, {31'd0, target});
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_MODE_DONE, 32'd1 << IRQ_MODE_DONE, 20000.0, "MODE_DONE with the mixer behind");
+    clear_irq(IRQ_MODE_DONE);
+    wait_register(REG_STATUS, 32'h1, 32'h1, 40000.0, "STATUS.FRAME_ACTIVE with the mixer behind");
+    #(prefetch_ns());
+    if (px_clk_src !== target || px_clk_settled !== 1'b1 || mixer_src !== mode_hi)
+      fail($sformatf("mixer behind: core source %0d settled %0d, mixer %0d", px_clk_src, px_clk_settled, mixer_src));
+    start_frame();
+    expect_quiet = 1'b1;
+    wait (!timing_busy);
+    stray_strobes = 2;
+    wait_mixer_cycles(12);
+    apb.read(REG_RESYNCS, resyncs_after);
+    if (resyncs_after[15:0] != resyncs_before[15:0])
+      fail("strobes with the mixer behind the switch counted as a resynchronization");
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd0, "RESYNC with the mixer behind the switch");
+    mode_hi = target;
+    follow_on = 1'b1;
+    wait_matched("mixer behind the switch");
+  endtask
+
   // FRAMES
   function automatic real prefetch_ns();
     return 500.0 + 40.0 * real'(pairs_per_line) + 4.0 * 1.25 * real'(axi_memory.latency + axi_memory.latency_jitter);
@@ -795,6 +925,7 @@ module munia_pfe_tb;
 
   task automatic start_frame();
     expect_quiet = 1'b0;
+    first_valid_pending = 1'b1;
     timing_lines = expect_lines;
     timing_period = pairs_per_line;
     timing_start = 1'b1;
@@ -816,8 +947,10 @@ module munia_pfe_tb;
 
     wait_armed();
     frames_before = frames_checked;
+    line0_check = 1'b1;
     start_frame();
     wait_frame(frames_before, label);
+    line0_check = 1'b0;
   endtask
 
   task automatic wait_lines(int count, string label);
@@ -855,6 +988,7 @@ module munia_pfe_tb;
   string sequence_names [0:15];
   int    sequence_count = 0;
   logic  sequence_disable = 1'b0;                  // clear ENABLE during the last frame
+  logic  sequence_overwrite = 1'b0;                // stage other values and COMMIT again while pending
 
   task automatic run_sequence(string label);
     int frames_before;
@@ -881,6 +1015,16 @@ module munia_pfe_tb;
           commit(1'b1);
           read_expect(REG_CTRL, 32'h3, 32'h3, "COMMIT pending during a frame");
           read_expect(REG_STATUS, 32'h5, 32'h5, "STATUS during a frame with COMMIT pending");
+          if (sequence_overwrite) begin
+            apb.write(REG_ORIENT, {28'd0, case_regs[0][3:0] ^ 4'h5});
+            apb.write(12'h00C, 32'h0000_0002);
+            apb.write(REG_WIN_SIZE, 32'h0003_0001);
+            commit(1'b1);
+            read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_COMMIT_IGNORED, 32'd1 << IRQ_COMMIT_IGNORED,
+                        "COMMIT_IGNORED for a COMMIT while one is pending");
+            read_expect(REG_ORIENT, 32'hF, {28'd0, case_regs[0][3:0] ^ 4'h5}, "staged ORIENT while COMMIT is pending");
+            clear_irq(IRQ_COMMIT_IGNORED);
+          end
           timing_hold_last = 1'b0;
         end
         wait_frame(frames_before, label);
@@ -971,6 +1115,7 @@ module munia_pfe_tb;
     sequence_names[8] = "orient_r0_v1";
     sequence_count = 9;
     timing_blank_random = 6;
+    sequence_overwrite = 1'b1;
     run_sequence("orient");
     if (frames_checked != 9)
       fail($sformatf("%0d orient frames checked, expected 9", frames_checked));
@@ -1135,7 +1280,10 @@ module munia_pfe_tb;
     commit(1'b1);
     switches = 0;
     for (int frame = 0; frame < case_frames; frame++) begin
-      if (frame == 30) begin
+      if (frame >= 34) begin
+        frame_across_request((frame - 34) / 2);
+        switches++;
+      end else if (frame == 30) begin
         int frames_before;
 
         wait_armed();
@@ -1154,12 +1302,20 @@ module munia_pfe_tb;
         withdrawn_request(frame == 8 ? 0 : frame == 23 ? 2 : 6);
       if (frame == 16)
         request_stopped_source();
-      if (frame < case_frames - 1) begin
+      if (frame == 12) begin
+        mixer_behind_switch();
+        switches++;
+      end else if (frame < 34) begin
         switch_mode(!mode_hi);
         switches++;
       end
     end
     $display("modes: %0d frames, %0d switches, the mixer followed %0d times", frames_checked, switches, mixer_switches);
+    $display("modes: requests across a frame start, func_lo %0d opened first %0d waited, func_hi %0d opened first %0d waited",
+             races_opened[0], races_waited[0], races_opened[1], races_waited[1]);
+    for (int source = 0; source < 2; source++)
+      if (races_opened[source] == 0 || races_waited[source] == 0)
+        fail($sformatf("requests across a frame start on source %0d did not meet both orders", source));
     if (frames_checked != case_frames || frames_partial != 0)
       fail($sformatf("%0d of %0d frames whole across mode switches", frames_checked, case_frames));
     if (switches < 50 || mixer_switches < switches)
@@ -1178,6 +1334,15 @@ module munia_pfe_tb;
     commit(1'b1);
     run_frame("before resets");
 
+    // half of another set staged and not committed: the core reset keeps the committed set
+    apb.write(REG_ORIENT, 32'h3);
+    apb.write(12'h00C, 32'h0003_0002);
+    apb.write(REG_WIN_SIZE, 32'h0002_0004);
+    apb.write(12'h014, 32'h0012_3400);
+    apb.write(12'h01C, 32'h0000_0100);
+    apb.write(12'h020, 32'h0056_7800);
+    apb.write(12'h028, 32'h0000_0400);
+
     // core reset alone
     axi_memory.latency = 320;
     wait_armed();
@@ -1193,6 +1358,8 @@ module munia_pfe_tb;
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after a core reset in func_hi");
     read_expect(REG_RESYNCS, 32'hFFFF, 32'h0, "RESYNCS after a core reset");
     read_expect(REG_LATE_LINES, 32'hFFFF, 32'h0, "LATE_LINES after a core reset");
+    read_expect(REG_CTRL, 32'h2, 32'h0, "COMMIT after a core reset");
+    read_expect(REG_ORIENT, 32'hF, 32'h3, "staged ORIENT after a core reset");
     run_frame("after core reset");
     allow_partial = 1'b0;
     run_frame("second after core reset");
@@ -1267,7 +1434,13 @@ module munia_pfe_tb;
         fail($sformatf("first access after the APB reset: CTRL 0x%08h pslverr %0d", data, error_response));
     end
     apb.allow_wait = 1'b0;
+    read_expect(REG_MODE, 32'h301, 32'h301, "MODE in the frame across the APB reset");
+    if (!frame_open)
+      fail("frame across the APB reset ended before MODE was read");
     wait_frame(frames_before, "frame across the APB reset");
+    if (frame_source !== 1'b1 || px_clk_src !== 1'b1 || px_clk_settled !== 1'b1)
+      fail($sformatf("frame across the APB reset: source %0d, core source %0d settled %0d after it", frame_source,
+                     px_clk_src, px_clk_settled));
     expect_quiet = 1'b1;
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after an APB reset");
     read_expect(REG_ORIENT, 32'hFFFF_FFFF, 32'd0, "ORIENT after an APB reset");
@@ -1657,6 +1830,8 @@ module munia_pfe_tb;
     if (frame_open && !allow_partial)
       fail($sformatf("frame open at the end, %0d of %0d pairs", pair_index, expect_pairs));
     total = errors + apb.errors + axi_memory.errors;
+    if (line0_frames > 0)
+      $display("line 0 of %0d prefetched frames valid 2 cycles after its strobe", line0_frames);
     $display("SUMMARY test=%s seed=%0d frames=%0d cut=%0d pairs=%0d mismatches=%0d bursts=%0d beats=%0d apb=%0d errors=%0d",
              test_name, seed, frames_checked, frames_partial, pairs_accepted, mismatches, axi_memory.ar_count,
              axi_memory.beat_count, apb.transfers, total);
