@@ -53,3 +53,12 @@ parasitics before the tree and no repair after placement.
      - n/a
      - n/a
      - 36,934 chip area at synthesis, macros included
+   * - `r04 <r04_placement_8_threads.rst>`_
+     - 0b7bab6
+     - detailed placement
+     - -34.4
+     - -0.216
+     - +10.4
+     - n/a
+     - n/a
+     - 38,683 design area (57%)

@@ -9,42 +9,50 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Placement, commit 85d1c1e](runs/r02_place.png)
+![Placement, commit 0b7bab6](runs/r04_place.png)
 
-The picture is the placed design of run r02 (cells coloured by unit, macros grey).
+The picture is the placed design of run r04 (cells coloured by unit, macros grey).
 
 ## Status
 
-Not signed off. The design is complete in RTL, passes its bench, and has been placed at full
-size; the clock trees, routing, GDS and the full sign-off run are open.
+Not signed off. The design is complete in RTL, passes its bench, coverage and mutant checks,
+and has been placed at full size; the clock trees, routing, GDS and the full sign-off run are
+open. The figures below come from the commits named in each row.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0 | bench test=workload, 0db404f |
-| line-start strobe to first valid pixel | at most 8 core cycles | 2 | bench test=workload, 0db404f |
-| setup, func_hi at SS, placement parasitics | 0 ps | -39.6 ps | r02, 85d1c1e |
-| setup, func_lo at SS, placement parasitics | 0 ps | +222 ps | r02, 85d1c1e |
-| setup, scan_shift at SS, placement parasitics | 0 ps | +677 ps | r02, 85d1c1e |
-| setup and hold at SS and FF with OCV, routed | 0 ps | not measured (no routed database) | open |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | not measured (no tree) | open |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0 | bench test=workload, 798ff18 |
+| line-start strobe to first valid pixel | at most 8 core cycles | 2 | bench test=workload, 798ff18 |
+| setup, func_hi at SS, placement parasitics, before repair | 0 ps | -34.4 ps | r04, 0b7bab6 |
+| setup, func_lo at SS, placement parasitics | 0 ps | +192.3 ps | r04, 0b7bab6 |
+| setup, scan_shift at SS, placement parasitics | 0 ps | +696.9 ps | r04, 0b7bab6 |
+| setup and hold at SS and FF with OCV, routed | 0 ps | not measured (no routed database of this RTL) | open |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | not measured | open |
 | clk_fab insertion | at most 350 ps | not measured | open |
 | skew per tree | at most 80 ps | not measured | open |
-| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.0%, 285.9 x 238.1 um core | r02, 85d1c1e |
-| signal layers | M1 to M7, M8 and M9 for power | set in the flow and checked; not routed yet | r02 |
-| SLVT share | at most 35% of cells | 13.3% at synthesis | r02, 85d1c1e |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, 285.66 x 238.14 um core | r04, 0b7bab6 |
+| signal layers | M1 to M7, M8 and M9 for power | set in the flow and checked by scripts/check_floorplan.tcl; not routed | r04 |
+| SLVT share | at most 35% of cells | 9.4% at synthesis | r04, 0b7bab6 |
 | static IR drop | at most 2% per rail | not measured | open |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | switch test 65 switches pass (RTL and gate netlist); bench test=modes passes | tests/switch, 0db404f |
-| size | about 50,000 cells | 89,939 synthesized | r01, 85d1c1e |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | switch test: 65 switches pass on RTL and gate netlist; bench test=modes passes | tests/switch and bench, 798ff18 |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end (scripts/scan_shift_sim.py, placed netlist) | 85d1c1e |
+| no unknown control output after reset | none | 181 checks pass (scripts/reset_xcheck.py) | 4bf175a |
+| size | about 50,000 cells | 86,737 synthesized | r04, 0b7bab6 |
 
 ## Open items
 
 - Clock trees, routing, GDS and the full `make signoff` run (insertion, skew, routed timing at
-  every corner, IR drop, DRC and LVS) have not been run.
-- func_hi misses 909 ps by 39.6 ps at placement before repair; the worst paths are in the chroma
-  decoder's bit extraction and the pixel port's reach back into the upsampler.
-- The design has 89,939 synthesized cells against about 50,000 in the requirements (run r01).
-- Mutants: the bench catches 21 of 30 drawn mutants over all modules (bar 26); better tests are
-  being written (signoff/pending).
+  every corner, IR drop, DRC and LVS) have not been run on this RTL.
+- func_hi misses 909 ps by 34.4 ps at placement before repair (r04); the worst paths are in the
+  chroma write assembly's segment enables.
+- The design has 86,737 synthesized cells against about 50,000 in the requirements (r01, r04);
+  the rotation buffers, the walker's header stores and the decoders hold most of them.
+- The east half of the core holds little logic, and the south-east luma banks lie about 150 um
+  from their write assembly (r04).
+- The mutant draw leaves three survivors over all modules and one in control logic (bars pass);
+  the return buffer's write enable, the APB test clock mux in functional mode and one write
+  assembly accept are not seen at the ports by the bench.
+- RTL freeze is not declared yet.
 
 ## Layout of the repository
 
