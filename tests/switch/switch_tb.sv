@@ -167,7 +167,7 @@ module switch_tb;
     end
   end
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic wait_random(input longint low, input longint high);
     longint span;
     span = high - low;
