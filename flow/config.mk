@@ -72,8 +72,18 @@ export MAX_ROUTING_LAYER = M7
 # have been read again with the tree built.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Repeaters every 100 um take one buffer level off the core tree against the builder's default.
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM inputs need 50 ps of hold, and the placement estimate reads hold a little better than
 # extraction does.
 export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Signals stay on M2 to M7 (ROUTING LAYERS above). The hook keeps the hold buffers usable in the
+# repair after global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
