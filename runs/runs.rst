@@ -62,3 +62,12 @@ parasitics before the tree and no repair after placement.
      - n/a
      - n/a
      - 38,683 design area (57%)
+   * - `r05 <r05_tree_and_global_route.rst>`_
+     - 85d1c1e placement, hooks of 78bbe31
+     - global route (detailed route stopped)
+     - -35.6 at global route
+     - -0.883
+     - +11.2 (FF, func_hi)
+     - 0
+     - not reached
+     - 40,114 design area (59%)

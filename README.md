@@ -27,9 +27,9 @@ open. The figures below come from the commits named in each row.
 | setup, func_lo at SS, placement parasitics | 0 ps | +192.3 ps | r04, 0b7bab6 |
 | setup, scan_shift at SS, placement parasitics | 0 ps | +696.9 ps | r04, 0b7bab6 |
 | setup and hold at SS and FF with OCV, routed | 0 ps | not measured (no routed database of this RTL) | open |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | not measured | open |
-| clk_fab insertion | at most 350 ps | not measured | open |
-| skew per tree | at most 80 ps | not measured | open |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 338.4 and 341.6 ps, 3.2 ps apart, at the tree stage with placement parasitics (RTL of 85d1c1e) | r05, 78bbe31 |
+| clk_fab insertion | at most 350 ps | 337.6 ps at the tree stage | r05, 78bbe31 |
+| skew per tree | at most 80 ps | core 62.5, clk_fab 54.3, clk_apb 22.4 ps at the tree stage | r05, 78bbe31 |
 | starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, 285.66 x 238.14 um core | r04, 0b7bab6 |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and checked by scripts/check_floorplan.tcl; not routed | r04 |
 | SLVT share | at most 35% of cells | 9.4% at synthesis | r04, 0b7bab6 |
@@ -41,8 +41,12 @@ open. The figures below come from the commits named in each row.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full `make signoff` run (insertion, skew, routed timing at
-  every corner, IR drop, DRC and LVS) have not been run on this RTL.
+- Detailed routing, GDS and the full `make signoff` run (routed timing at every corner,
+  IR drop, DRC and LVS) have not been run. The tree and global route have run on the
+  placement of 85d1c1e (r05): the tree meets its targets at the tree stage, global routing
+  has no overflow, and detailed routing was stopped after its first iteration with 33,531
+  violations.
+- scan_shift misses hold at FF by 14.9 ps on the AXI read data inputs at the tree stage (r05).
 - func_hi misses 909 ps by 34.4 ps at placement before repair (r04); the worst paths are in the
   chroma write assembly's segment enables.
 - The design has 86,737 synthesized cells against about 50,000 in the requirements (r01, r04);
@@ -83,6 +87,8 @@ downloaded.
 | `make ci` | the test command: model self-test, switch test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, floorplan and supply checks, `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow's stages (ORFS results under build/flow/) |
 | `make place-timing` | placed timing per mode at SS |
+| `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
+| `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database; written but not yet run to completion |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 | `tests/switch/run.sh` | the clock switch test |
 
