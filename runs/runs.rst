@@ -71,3 +71,12 @@ parasitics before the tree and no repair after placement.
      - 0
      - not reached
      - 40,114 design area (59%)
+   * - `r06 <r06_tree_current_rtl.rst>`_
+     - 0b7bab6 placement, hooks of 78bbe31
+     - tree, stopped in hold repair
+     - +0.25 after setup repair
+     - 0
+     - -6.0 (stalled)
+     - n/a
+     - n/a
+     - +1.3% in hold buffers when stopped

@@ -47,6 +47,8 @@ open. The figures below come from the commits named in each row.
   has no overflow, and detailed routing was stopped after its first iteration with 33,531
   violations.
 - scan_shift misses hold at FF by 14.9 ps on the AXI read data inputs at the tree stage (r05).
+- On the current RTL's placement the tree stage was stopped in hold repair, which stalled at
+  -6.0 ps on one scan-in pin after 4,800 buffers (r06).
 - func_hi misses 909 ps by 34.4 ps at placement before repair (r04); the worst paths are in the
   chroma write assembly's segment enables.
 - The design has 86,737 synthesized cells against about 50,000 in the requirements (r01, r04);
