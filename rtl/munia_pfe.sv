@@ -237,6 +237,7 @@ module munia_pfe #(
   logic [15:0]  resyncs_gray;
 
   logic         walker_idle;
+  logic         walker_busy;
   logic         queue_clear;
   logic         bad_header;
   logic         axi_error;
@@ -344,7 +345,7 @@ module munia_pfe #(
     .snap_c_pay_base   (snap_c_pay_base),
     .snap_c_pay_pitch  (snap_c_pay_pitch),
     .frame_active      (frame_run),
-    .walker_idle       (walker_idle),
+    .walker_busy       (walker_busy),
     .disp_on           (disp_on),
     .lp_on             (lp_on),
     .core_event_toggle (core_event_toggle),
@@ -463,6 +464,7 @@ module munia_pfe #(
     .chroma_free       (chroma_free),
     .queue_clear       (queue_clear),
     .walker_idle       (walker_idle),
+    .walker_busy       (walker_busy),
     .bad_header        (bad_header),
     .axi_error         (axi_error)
   );

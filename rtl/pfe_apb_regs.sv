@@ -43,7 +43,7 @@ module pfe_apb_regs (
 
   // Status from other domains, raw
   input  logic        frame_active,       // core
-  input  logic        walker_idle,        // fab
+  input  logic        walker_busy,        // fab
   input  logic        disp_on,            // clk_disp
   input  logic        lp_on,              // clk_lp
   input  logic [4:0]  core_event_toggle,  // frame done, late line, resync, bad window, mode done
@@ -107,7 +107,7 @@ module pfe_apb_regs (
   logic        taken_sync;
   logic        ack_sync;
   logic        frame_active_sync;
-  logic        walker_idle_sync;
+  logic        walker_busy_sync;
   logic        disp_on_sync;
   logic        lp_on_sync;
   logic [6:0]  toggle_sync;
@@ -174,11 +174,11 @@ module pfe_apb_regs (
 
   pfe_sync #(
     .WIDTH (1)
-  ) u_sync_walker_idle (
+  ) u_sync_walker_busy (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (walker_idle),
-    .data_out (walker_idle_sync)
+    .data_in  (walker_busy),
+    .data_out (walker_busy_sync)
   );
 
   pfe_sync #(
@@ -245,7 +245,7 @@ module pfe_apb_regs (
       AddrCPayBaseLo: read_value = {c_pay_base_q[31:6], 6'd0};
       AddrCPayBaseHi: read_value = {24'd0, c_pay_base_q[39:32]};
       AddrCPayPitch:  read_value = {12'd0, c_pay_pitch_q, 6'd0};
-      AddrStatus:     read_value = {29'd0, commit_busy, ~walker_idle_sync, frame_active_sync};
+      AddrStatus:     read_value = {29'd0, commit_busy, walker_busy_sync, frame_active_sync};
       AddrIrqStatus:  read_value = {24'd0, irq_status_q};
       AddrIrqEnable:  read_value = {24'd0, irq_enable_q};
       AddrLateLines:  read_value = {16'd0, late_lines_count};

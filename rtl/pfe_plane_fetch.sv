@@ -47,7 +47,8 @@ module pfe_plane_fetch #(
   output logic [29:0]          desc_data,
   input  logic                 desc_full,
 
-  output logic                 bad_header
+  output logic                 bad_header,
+  output logic                 walk_done          // every tile of the frame issued
 );
 
   localparam int PAYLOAD_WIDTH = 40 - SLOT_BITS;
@@ -493,6 +494,8 @@ module pfe_plane_fetch #(
       endcase
     end
   end
+
+  assign walk_done = tile_state == TILE_DONE;
 
   // DESCRIPTOR
   assign desc_valid = tile_push;

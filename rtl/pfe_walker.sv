@@ -51,6 +51,7 @@ module pfe_walker (
 
   output logic         queue_clear,        // write sides of the queues
   output logic         walker_idle,
+  output logic         walker_busy,        // fetching, or reads outstanding
   output logic         bad_header,         // event pulse
   output logic         axi_error           // event pulse
 );
@@ -159,6 +160,32 @@ module pfe_walker (
   end
 
   assign walker_idle   = idle_q & rst_n;
+
+  // BUSY STATUS
+  // Busy while a plane still has tiles to issue or a read is outstanding: from
+  // the configuration capture until both planes have issued their last tile and
+  // every burst has returned, and while an abandoned frame drains. A grant
+  // counts in tag_count from the next cycle, when the plane's registered grant
+  // has not yet moved it to its done state, so no request is missed. Registered
+  // for the APB synchronizer.
+  logic luma_walk_done;
+  logic chroma_walk_done;
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      case (state)
+        WALK_SETUP: busy_q <= 1'b1;
+        WALK_RUN:   busy_q <= ~(luma_walk_done & chroma_walk_done & (tag_count == 7'd0));
+        WALK_DRAIN: busy_q <= tag_count != 7'd0;
+        default:    busy_q <= 1'b0;
+      endcase
+    end
+  end
+
+  assign walker_busy = busy_q & rst_n;
 
   // CONFIGURATION CAPTURE
   // Held data from the core clock, taken once fetch_run_sync is seen.
@@ -363,7 +390,8 @@ module pfe_walker (
     .desc_valid        (luma_desc_valid),
     .desc_data         (luma_desc_data),
     .desc_full         (luma_desc_full),
-    .bad_header        (luma_bad_header)
+    .bad_header        (luma_bad_header),
+    .walk_done         (luma_walk_done)
   );
 
   pfe_plane_fetch #(
@@ -404,7 +432,8 @@ module pfe_walker (
     .desc_valid        (chroma_desc_valid),
     .desc_data         (chroma_desc_data),
     .desc_full         (chroma_desc_full),
-    .bad_header        (chroma_bad_header)
+    .bad_header        (chroma_bad_header),
+    .walk_done         (chroma_walk_done)
   );
 
   // READ ADDRESS ARBITER

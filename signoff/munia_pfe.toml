@@ -70,9 +70,16 @@ reason = "fab event toggles into the APB clock through two-flop synchronizers"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_walker.idle_q", "u_reset_fab.stage2"]
-to = ["u_apb_regs.u_sync_walker_idle.stage1", "u_frame_ctrl.u_sync_walker_idle.stage1"]
+to = ["u_frame_ctrl.u_sync_walker_idle.stage1"]
 gated_by = ["u_reset_fab.stage2"]
-reason = "walker_idle, the walker's idle flop forced low by the fab reset synchronizer, into the core and APB clocks through two-flop synchronizers"
+reason = "walker_idle, the walker's idle flop forced low by the fab reset synchronizer, into the core clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_walker.busy_q", "u_reset_fab.stage2"]
+to = ["u_apb_regs.u_sync_walker_busy.stage1"]
+gated_by = ["u_reset_fab.stage2"]
+reason = "walker_busy for STATUS, the walker's busy flop forced low by the fab reset synchronizer, into the APB clock through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
