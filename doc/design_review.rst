@@ -206,3 +206,89 @@ Later cases
      - test=regs and test=orient, staged writes and a second COMMIT while one is pending.
        The next frame has the snapshot, and COMMIT_IGNORED is raised.
      - test=regs, test=orient
+
+Clock structure and grid review
+===============================
+
+The clock tree structure of the specification's Clock tree budgets section, the M8 pitch of
+the power grid and the corrected size were checked against the requirements before run r08
+was routed, by working the stage delays from the kit's Liberty and wire figures. The
+findings below are ranked by severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - 17
+     - A single hub at the sink-weighted centre drove twelve unrepeated branches (about
+       190 fF). Hub and branch took 80 to 120 ps against the 45 ps budgeted, and the south
+       regions' clock went up to the hub and back down.
+     - high
+     - No central hub. Each group of neighbouring regions gets a branch buffer beside the
+       root and a sub-hub at the group's centre, with repeaters every 100 um, and the
+       branches' different lengths are made up by delay buffers.
+     - scripts/clock_tree_report.tcl at the tree stage, global route and sign-off
+     - Tree stage (r08): core 384.2 ps against 350, open
+   * - 18
+     - Lining up the middles of the regions' windows raises the insertion by up to half the
+       widest window, and SRAM clock pins joined after balancing would shift the windows.
+     - high
+     - The SRAM clock pins join the tree before balancing and count in the windows. The
+       latest region gets no delay, and the skew limit applies to every sink.
+     - scripts/clock_tree_report.tcl, every sink of each tree
+     - Tree stage (r08): core skew 51.7 ps, widest region 46 ps
+   * - 19
+     - Delay buffers are cell delay, and branch wires are wire delay. At FF the cells speed
+       up more than the wires, so balanced regions drift apart (about 9 ps a buffer at FF
+       against 14 ps at SS).
+     - medium
+     - Skew and hold are judged at FF as well as SS. Fewer delay buffers where the
+       branches can be matched by length.
+     - sign-off clocks (port skew at every corner) and slack at FF
+     - planned, not run
+   * - 20
+     - A small region for which the tree builder inserts no buffer would have the hub drive
+       its flops over a long wire once the tap is taken out.
+     - medium
+     - A tap is taken out only when it drives exactly one buffer. Otherwise it stays.
+     - flow log FLW-0765 per tap
+     - r08: every tap drove one buffer
+   * - 21
+     - In scan_shift the core tree (about 330 ps) and the clk_apb tree (about 240 ps) both
+       carry clk_test, so chain hops between trees need hold delay.
+     - medium
+     - Chains are stitched by location within one tree each (scan section). Hold in
+       scan_shift is judged at FF.
+     - sign-off slack scan_shift at FF, scripts/scan_shift_sim.py
+     - planned, not run on r08
+   * - 22
+     - clk_fab had no stage budget of its own, and its far corner lies about 380 um from
+       the pins.
+     - medium
+     - clk_fab uses the same structure (eight regions, two groups) and the same 350 ps
+       limit, measured by the same script.
+     - scripts/clock_tree_report.tcl
+     - Tree stage (r08): clk_fab 333.3 ps, skew 31.4 ps
+   * - 23
+     - M8 at 10.8 um puts via stacks from the rails through M3 to M7 twice as often, which
+       takes signal tracks and may break via rules.
+     - medium
+     - The stacks stand on the existing M5 and M6 strap crossings only. Global-route overflow
+       per layer and sign-off drc judge it.
+     - global route overflow, sign-off drc and routing
+     - planned, not run on r08
+   * - 24
+     - OR3x2 falls about 16 ps slower than it rises at SS, so every clk_disp low phase at the
+       switch output is about 438 ps against the 454.5 ps of the requirements, with or
+       without a switch.
+     - medium
+     - None yet. The switch test on the routed netlist measures every phase with the routed
+       delays, and its failure is listed.
+     - tests/switch/run.sh --routed
+     - r07: 438.4 ps at SS and 446.7 ps at FF, open

@@ -11,7 +11,8 @@ compressed 8x8 tiles, in a luma plane and an interleaved Cb/Cr plane, each with 
 header surface. It decodes the tiles, turns them by 0, 90, 180 or 270 degrees with optional
 flips, and delivers 4:4:4 pixels, two per core cycle, to the layer mixer.
 
-The block is one flat level in ASAP7 with 13 SRAM macros and about 50,000 standard cells.
+The block is one flat level in ASAP7 with 13 SRAM macros and about 87,000 standard cells
+(see Size).
 It has two rate modes on one layout. In func_hi the core runs on clk_disp at 1.1 GHz and
 delivers 2.2 Gpixel/s, enough for a 4K120 external display with two pipes that each fetch
 half of every line, with headroom for downscaling. In func_lo the core runs on clk_lp at
@@ -780,6 +781,39 @@ Scan
 The design is one flat level. Flat timing across a hierarchy, and the sharing of limits
 between levels, do not apply.
 
+Size
+====
+
+The requirements estimate about 50,000 standard cells. The first synthesis (run r01) gave
+89,939 cells at four luma lanes and 92,425 at eight, and the frozen RTL gives 86,737. Four
+lanes is the lowest value that keeps two pixels per cycle in rotated output (see Throughput
+and latency), so the planned size is corrected to about 87,000 cells. Synthesis may not
+exceed 100,000, the ceiling that the sign-off limits set so that synthesis settings cannot
+push the design far past its plan.
+
+The cells go mainly to registers and their multiplexers, which do not shrink with the lane
+count. From unit syntheses in r01:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells (unit synthesis)
+   * - luma rotation buffer (write assembly line registers, lane multiplexers, bank read registers)
+     - about 22,700
+   * - walker (two 32-word header stores, 64-entry tag queue, address generation)
+     - about 18,500
+   * - chroma rotation buffer
+     - about 13,100
+   * - luma tile decoder
+     - about 8,000
+   * - chroma tile decoder
+     - about 6,300
+
+The rest is the return buffer's control, the descriptor queues, the upsampler, the output
+stage, the registers and the clock switch. Eight lanes would add about 2,500 cells.
+
 Floorplan
 =========
 
@@ -828,7 +862,7 @@ failing test, named in its commit.
      - 289.98 x 242.46 um (70,309 um2)
 
 The synthesized cell area is 1.6 times the first estimate above, so cells fill about 25% of
-the area beside the macros. The cell count misses the requirements' 50,000 (see the README).
+the area beside the macros.
 
 Macro rows.
 
@@ -901,39 +935,69 @@ Power grid
 Clock tree budgets
 ==================
 
-.. list-table:: Core insertion delay per functional mode
+Structure. Every clock port drives one buffer at its pin (BUFx6f, SLVT), ahead of the switch
+and test-mux flops and the ICG legs, so no register or gate hangs on a port net. The ICG
+legs and the OR3 of the switch (the OR2 of a test mux) sit at the foot of the middle luma
+channel beside the pins, and the OR drives a root buffer. From there the core and fab trees
+have a top of their own, built by the tree hook by query of the placed sinks:
+
+* The sinks of the tree (registers; the SRAM clock pins are held out) are grouped into
+  regions by k-means on their positions, 12 for the core and 4 for clk_fab. The first
+  centre is the sink nearest the centroid and each further one the sink farthest from those
+  chosen, so the channels and corners each get a region of their own.
+* A hub buffer sits at the sink-weighted centre of the regions. The root buffer drives it
+  over one wire up the middle channel (about 150 um on M5 and above), and the hub drives a
+  wire to each region's centre. A wire gets repeaters only beyond 200 um, since a repeater
+  costs a level everywhere below it.
+* The tree builder builds each region's tree from a tap at the region's centre. Its first
+  buffer stands a few microns from the tap, so the tap is then taken out and the hub drives
+  that buffer.
+* Regions whose sinks arrive early get delay buffers (BUFx4f, SLVT, about 14 ps each)
+  ahead of their first buffer, until the middles of all regions' arrival windows line up
+  with the latest one. Nothing is added to the latest region, so balancing raises the
+  early sinks and never the insertion delay.
+* The SRAM clock pins then join the register tree one level above the leaf buffer nearest
+  to them, about one buffer (30 ps) before the registers around them.
+* clk_apb (632 sinks in the west) is small and is left to the tree builder.
+
+.. list-table:: Core insertion delay per functional mode, SS
    :header-rows: 1
    :widths: 40 20 40
 
-   * - part
+   * - stage
      - budget
      - contents
-   * - pin to tree root
+   * - pin to root
      - 70 ps
-     - input buffer, ICG leg, OR3
-   * - tree
-     - 250 ps
-     - trunk on M6 and M7, buffers to every flop and SRAM clock pin
+     - port buffer, ICG leg, OR3
+   * - root and trunk
+     - 45 ps
+     - root buffer, wire to the hub
+   * - hub and branch
+     - 45 ps
+     - hub buffer, wire to the region's first buffer
+   * - region tree
+     - 120 ps
+     - three to four buffer levels of the tree builder, leaves
+   * - balance
+     - within the above
+     - delay buffers only ahead of early regions
    * - margin
-     - 30 ps
+     - 70 ps
      -
    * - total
      - 350 ps
      - from the pin through the switch to every sink
 
-* The two functional modes lie within 40 ps of each other. Only the legs ahead of the OR3
-  differ between the modes, so they are placed and built alike.
-* clk_fab insertion is at most 350 ps on the same plan (pin, test mux, tree). clk_apb has no
-  insertion limit.
-* Skew is at most 80 ps among the sinks of each tree (core, fab and apb), in every mode.
+* The two functional modes lie within 40 ps of each other. Only the port buffer and the ICG
+  leg ahead of the OR3 differ between the modes, so they are the same cells, placed alike.
+* clk_fab insertion is at most 350 ps on the same plan (pin buffer, test mux, root, hub,
+  regions). clk_apb has no insertion limit.
+* Skew is at most 80 ps among all sinks of each tree (core, fab and apb), in every mode,
+  with the SRAM clock pins counted.
 * Clock slew at the registers' clock pins is at most 60 ps at the typical corner.
 * The clock cells (ICG, OR and buffers) are SLVT by name, while the flops stay RVT or LVT.
-  Clock wires are estimated on M5, and the trunk runs on M6 and M7 at double width and
-  spacing.
-* The SRAM clock pins hang on the register tree, not on a separate macro tree. They are
-  disconnected before the tree is built and joined to it afterwards. They may be planned up
-  to about 30 ps before the flops that feed them, within the skew limit, to ease the 50 ps
-  hold.
+  Clock wires are estimated on M5 at placement.
 * The project's clock-tree script (``scripts/clock_tree_report.tcl``) measures insertion and
   skew per tree and mode, at the tree stage and on every sign-off run.
 
@@ -987,7 +1051,7 @@ Cells and layers
 * SLVT cells are at most 35% of all cells. The flops and data path are RVT or LVT, and SLVT
   is kept for the clock cells and for paths that need it.
 * Signals use M1 to M7. M8 and M9 carry only power.
-* The synthesized netlist has at most 1.5 times the planned cells.
+* The synthesized netlist has at most 100,000 cells (Size).
 
 Verification plan
 =================
