@@ -39,8 +39,9 @@ export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# The core size comes from the synthesized cell area (scripts/core_size.py).
--include $(WORK_HOME)/floorplan_area.mk
+# The outline is frozen at RTL freeze (scripts/core_size.py on that synthesis: 54% at 1.2:1).
+export CORE_AREA = 2.16 2.16 287.820 240.300
+export DIE_AREA = 0 0 289.980 242.460
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pin_place.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
@@ -79,6 +80,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The placement estimate reads hold a little better than extraction does. What routing leaves is
 # repaired on the routed database (flow/eco.tcl).
 export HOLD_SLACK_MARGIN = 10
+# Routed slews came out up to 30% over the placement estimate (r07: 416.7 ps against 320 at SS), so
+# repair after the tree and after global routing keeps that much in hand.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # ROUTING
 # Signals stay on M2 to M7 (ROUTING LAYERS above). The hook keeps the hold buffers usable in the

@@ -44,6 +44,15 @@ source $::env(MUNIA_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# TAP BALANCE
+source [file join [file dirname [info script]] clock_taps.tcl]
+foreach tree {core fab} {
+  bypass_taps $tree
+  balance_taps $tree BUFx4f_ASAP7_75t_SL 14.0
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The tree as built, before any repair, for the clock-tree report.
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
@@ -65,6 +74,9 @@ source [file join [file dirname [info script]] hold_residual.tcl]
 puts "Worst hold paths left by repair_timing:"
 report_worst_hold 3
 repair_residual_hold $::env(HOLD_SLACK_MARGIN) 4 HB2xp67_ASAP7_75t_R 60 hold_cts
+
+# Slew and capacitance with the margin that routing takes back (SLEW_MARGIN, CAP_MARGIN).
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -84,10 +84,10 @@ utl::info FLW 732 "[llength $macro_clock_pins] macro clock pins held out of the 
 # the whole trunk up from the pins (128 ps of slew at the core's first buffer). Each OR drives a
 # strong root buffer held beside it, and the tree is built from that buffer's net.
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set tree_nets {}
+set tree_roots {}
 dict for {tree root} $roots {
   set clock_or [[$root getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block $root_master ${tree}_clock_root]
+  set buffer [odb::dbInst_create $block $root_master ${tree}_root_buffer]
   set tree_net [odb::dbNet_create $block ${tree}_clock_root]
   foreach iterm [net_loads $root] {
     $iterm disconnect
@@ -99,7 +99,30 @@ dict for {tree root} $roots {
   $buffer setLocation $x [expr {$y + $row_height}]
   $buffer setPlacementStatus PLACED
   lappend moved $buffer
-  lappend tree_nets [$tree_net getName]
+  dict set tree_roots $tree $tree_net
+}
+
+# TREE TOPS
+# The core and fab trees start from taps of our own (flow/clock_taps.tcl); the apb tree is small
+# and left to the builder.
+source [file join [file dirname [info script]] clock_taps.tcl]
+set tree_nets {}
+foreach {tree regions groups} {core 16 6 fab 8 2} {
+  lappend tree_nets {*}[build_tree_top $tree [dict get $tree_roots $tree] $regions $groups]
+}
+lappend tree_nets [[dict get $tree_roots apb] getName]
+
+# CLOCK PORT BUFFERS
+# Every clock port drives one buffer at its pin, ahead of the switch and test-mux flops and the ICG
+# legs. clk_disp and clk_lp get the same cell, so the two functional legs stay alike.
+foreach port {clk_disp clk_lp clk_fab clk_apb clk_test} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[microns [$core yMin]] + 1.0}]
+  set loads [net_loads [$bterm getNet]]
+  set buffer [clock_buffer_ahead ${port}_buffer BUFx6f_ASAP7_75t_SL $loads $x $y]
+  lappend moved $buffer
 }
 
 detailed_placement

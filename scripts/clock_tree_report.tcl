@@ -128,7 +128,7 @@ proc measure_mode {mode odb settings output} {
       set min [get_property $pin arrival_min_rise]
       set max [get_property $pin arrival_max_rise]
       if {$min eq "" || $max eq ""} {
-        continue
+        error "[get_full_name $pin] on the $tree tree has no clock arrival"
       }
       lappend early [expr {$min - $port_min}]
       lappend late [expr {$max - $port_max}]
