@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGES
 synth:
 	$(ORFS) synth
-	python3 scripts/core_size.py $(FLOW_REPORTS)/synth_stat.txt $(FLOW_WORK)/floorplan_area.mk
+	python3 scripts/core_size.py $(FLOW_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/core_size.mk
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -51,13 +51,15 @@ eco: final
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/pre_global_route.tcl
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the ECO on the routed database, then the signoff command
 # and the project's own checks on the ECO's database.
 signoff: eco
 	$(ORFS) vars
-	bash scripts/signoff.sh
+	status=0; bash scripts/signoff.sh || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # REPORTS
 place-timing: place
@@ -93,3 +95,6 @@ clock-tree: cts
 clock-tree-perturbed: place
 	$(ORFS) vars
 	! CLOCK_TREE_ODB=$(FLOW_RESULTS)/3_place.odb $(CLOCK_TREE)
+
+# HAND-OFF VIEWS
+include flow/views.mk

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] pin_order.tcl]
 
 global track_offset track_pitch
 set pin_pitch 0.192                    ;# four tracks on M4 and M5
@@ -8,17 +9,6 @@ set track_pitch 0.048
 proc on_track {value} {
   global track_offset track_pitch
   return [expr {$track_offset + round(($value - $track_offset) / $track_pitch) * $track_pitch}]
-}
-
-proc ports {pattern} {
-  global block
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
 }
 
 # Pins of one side, from the given start going along the edge at the given step.
@@ -36,34 +26,36 @@ proc place_side {names side start step} {
   }
 }
 
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+
 # NORTH: AXI
 # West of the chroma banks, running west from the centre channel over the return buffer, with
 # the read data nearest the register files.
-set axi [concat [ports m_axi_r*] [ports m_axi_ar*]]
+set axi [pin_group axi $port_names]
 place_side $axi north [expr {$centre_x - $pin_channel / 2 - 2.0}] -$pin_pitch
 
 # EAST: PIXEL STREAM
 # Centred on the free band between the two macro rows, where the upsampler and output sit.
 set middle_y [expr {($south_y + $bank_height + $north_y) / 2}]
-set pixel [ports px_*]
+set pixel [pin_group pixel $port_names]
 place_side $pixel east [expr {$middle_y - [llength $pixel] * $pin_pitch / 2}] $pin_pitch
 
 # WEST: APB
-set apb [ports apb_*]
+set apb [pin_group apb $port_names]
 place_side $apb west [expr {$middle_y - [llength $apb] * $pin_pitch / 2}] $pin_pitch
 
 # SOUTH: CLOCKS, RESETS AND TEST
 # Clocks sit at the foot of the middle channel with the switch and test muxes right above them,
 # 2 um apart, with resets and test controls beside them. Scan pins take the outer channels.
-set clocks {clk_test clk_lp clk_disp clk_fab clk_apb}
+set clocks [pin_group clocks $port_names]
 place_side $clocks south [expr {$centre_x - 4.0}] 2.0
-place_side {rst_apb_n rst_fab_n rst_core_n} south [expr {$centre_x - 6.0}] -1.0
-place_side {test_mode scan_en} south [expr {$centre_x + 6.0}] 1.0
+place_side [pin_group resets $port_names] south [expr {$centre_x - 6.0}] -1.0
+place_side [pin_group test $port_names] south [expr {$centre_x + 6.0}] 1.0
 
 set west_channel [expr {([lindex $luma_x 0] + $bank_width + [lindex $luma_x 1]) / 2}]
 set east_channel [expr {([lindex $luma_x 4] + $bank_width + [lindex $luma_x 5]) / 2}]
-set scan_in [ports scan_in*]
-set scan_out [ports scan_out*]
+set scan_in [pin_group scan_in $port_names]
+set scan_out [pin_group scan_out $port_names]
 place_side $scan_in south [expr {$west_channel - [llength $scan_in] * $pin_pitch / 2}] $pin_pitch
 place_side $scan_out south [expr {$east_channel - [llength $scan_out] * $pin_pitch / 2}] $pin_pitch
 
