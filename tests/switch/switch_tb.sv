@@ -89,14 +89,34 @@ module switch_tb;
     end
   end
 
+  // Source edge to output edge per leg, from the SDF. Zero without delays.
+  longint disp_rise_latency = 0;
+  longint disp_fall_latency = 0;
+  longint lp_rise_latency   = 0;
+  longint lp_fall_latency   = 0;
+  longint test_rise_latency = 0;
+  longint test_fall_latency = 0;
+
+  initial begin : latencies
+    void'($value$plusargs("disp_rise_fs=%d", disp_rise_latency));
+    void'($value$plusargs("disp_fall_fs=%d", disp_fall_latency));
+    void'($value$plusargs("lp_rise_fs=%d", lp_rise_latency));
+    void'($value$plusargs("lp_fall_fs=%d", lp_fall_latency));
+    void'($value$plusargs("test_rise_fs=%d", test_rise_latency));
+    void'($value$plusargs("test_fall_fs=%d", test_fall_latency));
+  end
+
   // CHECKERS
-  int     errors       = 0;
-  int     pulses       = 0;
-  int     switch_count = 0;
-  bit     checking     = 1'b0;
-  int     core_source  = -1;  // 0 disp, 1 lp, 2 test
-  longint core_rise_at = -1;
-  longint core_fall_at = -1;
+  int     errors        = 0;
+  int     pulses        = 0;
+  int     short_pulses  = 0;
+  longint shortest_high = -1;
+  longint shortest_low  = -1;
+  int     switch_count  = 0;
+  bit     checking      = 1'b0;
+  int     core_source   = -1;  // 0 disp, 1 lp, 2 test
+  longint core_rise_at  = -1;
+  longint core_fall_at  = -1;
 
   task automatic fail(input string text);
     errors++;
@@ -105,44 +125,59 @@ module switch_tb;
     end
   endtask
 
+  // Every pulse counts against the limit, the cells' own duty distortion too
+  task automatic measure(input bit high, input longint width);
+    if (high && (shortest_high < 0 || width < shortest_high)) shortest_high = width;
+    if (!high && (shortest_low < 0 || width < shortest_low)) shortest_low = width;
+    if (width < MinPulse) begin
+      short_pulses++;
+      if (short_pulses <= 5) begin
+        if (high) $display("SHORT PULSE at %0d fs: high pulse of %0d fs", $time, width);
+        else $display("SHORT PULSE at %0d fs: low pulse of %0d fs", $time, width);
+      end
+    end
+  endtask
+
   // Exactly one leg may be high at a rising output edge, and that source must
-  // have risen at this very instant.
+  // have risen exactly one leg latency earlier.
   always @(clk_core) begin
     if (checking) begin
       if (clk_core === 1'b1) begin
-        if (core_fall_at >= 0 && $time - core_fall_at < MinPulse) begin
-          fail($sformatf("low pulse of %0d fs", $time - core_fall_at));
-        end
+        if (core_fall_at >= 0) measure(1'b0, $time - core_fall_at);
         core_source = -1;
         if ((dut.disp_gated === 1'b1) + (dut.lp_gated === 1'b1) + (dut.test_gated === 1'b1) != 1) begin
           fail("rising output edge without exactly one leg high");
         end else if (dut.disp_gated === 1'b1) begin
           core_source = 0;
-          if (disp_rise_at != $time) fail("output rose without a clk_disp rising edge");
+          if ($time - disp_rise_at != disp_rise_latency) fail("output rose without a clk_disp rising edge");
         end else if (dut.lp_gated === 1'b1) begin
           core_source = 1;
-          if (lp_rise_at != $time) fail("output rose without a clk_lp rising edge");
+          if ($time - lp_rise_at != lp_rise_latency) fail("output rose without a clk_lp rising edge");
         end else begin
           core_source = 2;
-          if (test_rise_at != $time) fail("output rose without a clk_test rising edge");
+          if ($time - test_rise_at != test_rise_latency) fail("output rose without a clk_test rising edge");
         end
         core_rise_at = $time;
       end else if (clk_core === 1'b0) begin
         pulses++;
         if (core_rise_at >= 0) begin
+          measure(1'b1, $time - core_rise_at);
           case (core_source)
             0: begin
-              if (disp_fall_at != $time || $time - core_rise_at != DispHalf) begin
+              if ($time - disp_fall_at != disp_fall_latency
+                  || $time - core_rise_at != DispHalf + disp_fall_latency - disp_rise_latency) begin
                 fail($sformatf("high pulse of %0d fs is not a clk_disp phase", $time - core_rise_at));
               end
             end
             1: begin
-              if (lp_fall_at != $time || $time - core_rise_at != LpHalf) begin
+              if ($time - lp_fall_at != lp_fall_latency
+                  || $time - core_rise_at != LpHalf + lp_fall_latency - lp_rise_latency) begin
                 fail($sformatf("high pulse of %0d fs is not a clk_lp phase", $time - core_rise_at));
               end
             end
             2: begin
-              if (test_fall_at != $time || $time - core_rise_at != TestHalf) begin
+              if ($time - test_fall_at != test_fall_latency
+                  || $time - core_rise_at != TestHalf + test_fall_latency - test_rise_latency) begin
                 fail($sformatf("high pulse of %0d fs is not a clk_test phase", $time - core_rise_at));
               end
             end
@@ -337,10 +372,13 @@ module switch_tb;
     #(20_000_000);
     checking = 1'b0;
     if (switch_count < 50) fail($sformatf("only %0d switches", switch_count));
-    if (errors == 0) begin
+    $display("SHORTEST PULSES: high %0d fs, low %0d fs, %0d pulses under %0d fs",
+             shortest_high, shortest_low, short_pulses, MinPulse);
+    if (errors == 0 && short_pulses == 0) begin
       $display("SWITCH TEST PASS: %0d switches, %0d output pulses checked", switch_count, pulses);
     end else begin
-      $display("SWITCH TEST FAIL: %0d errors, %0d switches, %0d output pulses checked", errors, switch_count, pulses);
+      $display("SWITCH TEST FAIL: %0d errors, %0d short pulses, %0d switches, %0d output pulses checked",
+               errors, short_pulses, switch_count, pulses);
     end
     $finish;
   end
