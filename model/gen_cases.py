@@ -302,16 +302,49 @@ def windows_config():
     return cfg, memory, region
 
 
+def check_seam(memory, whole, left, right):
+    """The two halves' lines, side by side, must give the whole window's lines."""
+    whole_lines = model.output_image(memory, whole)
+    left_lines = model.output_image(memory, left)
+    right_lines = model.output_image(memory, right)
+    if [a + b for a, b in zip(left_lines, right_lines)] != whole_lines:
+        raise ValueError(f"window halves do not join at ROT {whole.rot * 90} FLIP_H {whole.flip_h} FLIP_V {whole.flip_v}")
+
+
+def window_pair(cfg, memory, window, rot, flip_h=0, flip_v=0):
+    left, right = window_halves(cfg, window, rot, flip_h, flip_v)
+    check_seam(memory, cfg.with_window(*window).with_orientation(rot, flip_h, flip_v), left, right)
+    return left, right
+
+
+# flipped pairs beyond the unflipped ones: (window, ROT, FLIP_H, FLIP_V, name suffix)
+FLIPPED_PAIRS = [
+    (WINDOW_ROT0, 0, 1, 0, "_h1"),
+    (WINDOW_ROT0, 2, 0, 1, "_r180_v1"),
+    (WINDOW_ROT0, 2, 1, 1, "_r180_h1_v1"),
+    (WINDOW_ROT90, 1, 1, 1, "_r90_h1_v1"),
+    (WINDOW_ROT90, 3, 0, 1, "_r270_v1"),
+]
+
+
 def case_windows():
     cfg, memory, region = windows_config()
-    left, right = window_halves(cfg, WINDOW_ROT0, 0)
-    left_r90, right_r90 = window_halves(cfg, WINDOW_ROT90, 1)
-    return [
+    left, right = window_pair(cfg, memory, WINDOW_ROT0, 0)
+    left_r90, right_r90 = window_pair(cfg, memory, WINDOW_ROT90, 1)
+    cases = [
         Case("window_left", left, memory, region),
         Case("window_right", right, memory, region),
         Case("window_left_r90", left_r90, memory, region),
         Case("window_right_r90", right_r90, memory, region),
     ]
+    # the beats of both windows, so that a sequence can hand over between any two of these pairs
+    shared = window_memory(memory, cfg.with_window(*WINDOW_ROT0))
+    shared.beats.update(window_memory(memory, cfg.with_window(*WINDOW_ROT90)).beats)
+    for window, rot, flip_h, flip_v, suffix in FLIPPED_PAIRS:
+        left, right = window_pair(cfg, memory, window, rot, flip_h, flip_v)
+        cases.append(Case("window_left" + suffix, left, shared, region))
+        cases.append(Case("window_right" + suffix, right, shared, region))
+    return cases
 
 
 def window_memory(memory, cfg):
@@ -333,7 +366,7 @@ def case_windows_flipped():
     cfg, memory, region = windows_config()
     # both halves hold the whole window's beats, so a sequence can hand over between them
     shared = window_memory(memory, cfg.with_window(*WINDOW_ROT90))
-    left, right = window_halves(cfg, WINDOW_ROT90, 3, 1)
+    left, right = window_pair(cfg, memory, WINDOW_ROT90, 3, 1)
     return [
         Case("window_left_r270_h1", left, shared, region),
         Case("window_right_r270_h1", right, shared, region),
@@ -355,16 +388,23 @@ def long_line_labels(count, phase):
 
 
 def case_long_line(name, region, offset, cols, rows, window, rot, seed):
-    """A window of one strip, whose mem.hex holds only the beats that it reads."""
+    """A window of three strips of the longest line, whose mem.hex holds only the beats that it reads.
+
+    Three strips use both halves of the rotation banks and bring the writer back to the first
+    half, so the third strip waits for the reader with the line pitch at its largest.
+    """
     rng = random.Random(seed)
     win_x, win_y, win_w, win_h = window
     count = win_h if rot % 2 else win_w
+    strips = win_w if rot % 2 else win_h
     luma_plan = [["solid"] * cols for _ in range(rows)]
     chroma_plan = [["solid"] * cols for _ in range(rows)]
-    for index, (luma, chroma) in enumerate(zip(long_line_labels(count, 1), long_line_labels(count, 3))):
-        row, col = (win_y + index, win_x) if rot % 2 else (win_y, win_x + index)
-        luma_plan[row][col] = luma
-        chroma_plan[row][col] = chroma
+    for strip in range(strips):
+        labels = zip(long_line_labels(count, (1 + strip) % 4), long_line_labels(count, (3 + strip) % 4))
+        for index, (luma, chroma) in enumerate(labels):
+            row, col = (win_y + index, win_x + strip) if rot % 2 else (win_y + strip, win_x + index)
+            luma_plan[row][col] = luma
+            chroma_plan[row][col] = chroma
     cfg = place_surface(region, cols, rows, offset).with_window(*window).with_orientation(rot, 0, 0)
     memory = Memory()
     picture, luma_choices, chroma_choices = planned_surface(rng, cols, rows, luma_plan, chroma_plan)
@@ -372,10 +412,15 @@ def case_long_line(name, region, offset, cols, rows, window, rot, seed):
     return Case(name, cfg, window_memory(memory, cfg), region)
 
 
+LONG_LINE_STRIPS = 3
+
+
 def case_long_lines():
     return [
-        case_long_line("window_long_r90", 0x3E2C7, 0x5_1380, 3, 272, (1, 1, 1, model.MAX_LINE_TILES_ROT_90_270), 1, 808),
-        case_long_line("window_long_r0", 0x1B6E5, 0x2_8C40, 258, 3, (1, 1, model.MAX_LINE_TILES_ROT_0_180, 1), 0, 909),
+        case_long_line("window_long_r90", 0x3E2C7, 0x5_1380, LONG_LINE_STRIPS + 2, 272,
+                       (1, 1, LONG_LINE_STRIPS, model.MAX_LINE_TILES_ROT_90_270), 1, 808),
+        case_long_line("window_long_r0", 0x1B6E5, 0x2_8C40, 258, LONG_LINE_STRIPS + 2,
+                       (1, 1, model.MAX_LINE_TILES_ROT_0_180, LONG_LINE_STRIPS), 0, 909),
     ]
 
 

@@ -25,7 +25,7 @@ module munia_pfe_tb;
   localparam logic [31:0] FLAG_FUNC_HI    = 32'h1;
   localparam logic [31:0] FLAG_BAD_HEADER = 32'h4;
 
-  localparam int EXPECT_MAX = 16384;
+  localparam int EXPECT_MAX = 32768;
   localparam int REGS_MAX = 64;
   localparam logic [43:0] REGS_END = 44'hFFF_0000_0000;
   localparam logic [63:0] EXPECT_END = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -564,6 +564,36 @@ module munia_pfe_tb;
       mode_write_time = $realtime;
   end
 
+  // READ ACTIVITY
+  // Last clk_fab sample with a burst outstanding or a request presented, and last without one,
+  // taken after the memory model has counted the edge.
+  realtime     reads_last_busy = -1000.0;
+  realtime     reads_last_quiet = 0.0;
+  int          status_busy_reads = 0;
+
+  always @(posedge clk_fab) begin
+    #0.3;
+    if (axi_memory.outstanding > 0 || m_axi_arvalid === 1'b1)
+      reads_last_busy = $realtime;
+    else
+      reads_last_quiet = $realtime;
+  end
+
+  // STATUS.WALKER_BUSY is the walker's state two clk_apb cycles before the access completes
+  // (synchronizer, then read data registered in the setup phase), so a read is judged against
+  // the 30 ns before it. Every STATUS read of every test is checked here.
+  localparam real STATUS_LAG_NS = 30.0;
+
+  always @(posedge clk_apb) begin
+    if (monitors_on && rst_apb_n && apb_psel && apb_penable && !apb_pwrite && apb_paddr == REG_STATUS
+        && apb_pready && $realtime - reads_last_quiet > STATUS_LAG_NS) begin
+      status_busy_reads++;
+      if (apb_prdata[1] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h: WALKER_BUSY 0 with a read outstanding for %0.1f ns", apb_prdata,
+                       $realtime - reads_last_quiet));
+    end
+  end
+
   // LINE RELEASE AND LATENCY
   task automatic first_valid(int line);
     longint latency;
@@ -730,6 +760,36 @@ module munia_pfe_tb;
         break;
       end
     end
+  endtask
+
+  // Polls STATUS until WALKER_BUSY reads 0, with FRAME_ACTIVE as given. With settle_ns above 0
+  // it must fall within that time of the last read returning. It must not fall sooner than the
+  // synchronizer allows after that read, and the caller checks that no read follows.
+  task automatic wait_walker_done(logic frame_active, real settle_ns, real limit_ns, string label);
+    logic [31:0] data;
+    int          busy_before;
+    realtime     limit;
+    real         after_read;
+
+    busy_before = status_busy_reads;
+    limit = $realtime + limit_ns;
+    forever begin
+      apb.read(REG_STATUS, data);
+      after_read = $realtime - reads_last_busy;
+      if (data[1] === 1'b0)
+        break;
+      if ($realtime > limit || (settle_ns > 0.0 && reads_last_quiet > reads_last_busy && after_read > settle_ns)) begin
+        fail($sformatf("%s: WALKER_BUSY still 1 (STATUS 0x%08h) %0.0f ns after the last read returned", label, data,
+                       after_read));
+        return;
+      end
+    end
+    $display("%s: WALKER_BUSY 0 %0.1f ns after the last read returned, %0d reads of 1 with reads outstanding", label,
+             after_read, status_busy_reads - busy_before);
+    if (after_read < STATUS_LAG_NS - 10.0)
+      fail($sformatf("%s: WALKER_BUSY 0 only %0.1f ns after the last read returned", label, after_read));
+    if (data[0] !== frame_active)
+      fail($sformatf("%s: STATUS 0x%08h when WALKER_BUSY fell, expected FRAME_ACTIVE %0d", label, data, frame_active));
   endtask
 
   task automatic clear_irq(int bit_index);
@@ -1632,6 +1692,48 @@ module munia_pfe_tb;
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_RESYNC, 32'd1 << IRQ_RESYNC, "RESYNC after a frame start in blank");
     apb.write(REG_CTRL, 32'd1);
     run_frame("after enable");
+
+    abandon_frame(1'b0);
+    abandon_frame(1'b1);
+  endtask
+
+  // A frame abandoned with reads outstanding and ENABLE cleared, so that no prefetch follows.
+  // WALKER_BUSY must read 1 while the owed reads return, then fall and stay 0.
+  task automatic abandon_frame(logic by_reset);
+    string label;
+    int    bursts_done;
+
+    label = by_reset ? "core reset with ENABLE 0" : "px_frame_start mid-frame with ENABLE 0";
+    apb.write(REG_CTRL, 32'd1);
+    wait_armed();
+    allow_partial = 1'b1;
+    timing_resync_line = by_reset ? -1 : 20;
+    start_frame();
+    apb.write(REG_CTRL, 32'd0);
+    if (by_reset) begin
+      wait_lines(20, label);
+      wait_outstanding(label);
+      core_reset(12, 1'b0);
+    end else begin
+      wait (timing_line > timing_resync_line);
+      if (axi_memory.outstanding == 0)
+        fail($sformatf("%s: no read outstanding", label));
+      wait_mixer_cycles(8);
+    end
+    expect_quiet = 1'b1;
+    wait_walker_done(1'b0, 200.0, 20000.0, label);
+    bursts_done = axi_memory.ar_count;
+    wait (!timing_busy);
+    timing_resync_line = -1;
+    #1000;
+    if (axi_memory.ar_count != bursts_done)
+      fail($sformatf("%s: %0d reads after WALKER_BUSY fell", label, axi_memory.ar_count - bursts_done));
+    read_expect(REG_STATUS, 32'h3, 32'h0, {"STATUS after ", label});
+    if (frame_open) begin
+      frames_partial++;
+      frame_open = 1'b0;
+    end
+    allow_partial = 1'b0;
   endtask
 
   // TEST: WINDOWS
@@ -1640,13 +1742,23 @@ module munia_pfe_tb;
     sequence_names[1] = "window_right";
     sequence_names[2] = "window_left_r90";
     sequence_names[3] = "window_right_r90";
-    sequence_names[4] = "window_left_r270_h1";
-    sequence_names[5] = "window_right_r270_h1";
-    sequence_count = 6;
+    sequence_names[4] = "window_left_h1";
+    sequence_names[5] = "window_right_h1";
+    sequence_names[6] = "window_left_r180_v1";
+    sequence_names[7] = "window_right_r180_v1";
+    sequence_names[8] = "window_left_r180_h1_v1";
+    sequence_names[9] = "window_right_r180_h1_v1";
+    sequence_names[10] = "window_left_r90_h1_v1";
+    sequence_names[11] = "window_right_r90_h1_v1";
+    sequence_names[12] = "window_left_r270_v1";
+    sequence_names[13] = "window_right_r270_v1";
+    sequence_names[14] = "window_left_r270_h1";
+    sequence_names[15] = "window_right_r270_h1";
+    sequence_count = 16;
     sequence_disable = 1'b1;
     run_sequence("windows");
-    if (frames_checked != 6)
-      fail($sformatf("%0d window frames checked, expected 6", frames_checked));
+    if (frames_checked != 16)
+      fail($sformatf("%0d window frames checked, expected 16", frames_checked));
 
     // longest lines
     #2000;
@@ -1682,17 +1794,20 @@ module munia_pfe_tb;
     run_frame("window after a bad window");
   endtask
 
-  // The window is one strip, so it is whole in the banks once its reads have ended, and line 0
-  // must then come 2 cycles after its strobe. STATUS.WALKER_BUSY stays 1 until the frame ends,
-  // so the end of the reads is taken from the memory. ENABLE is cleared during the frame, so
-  // that no later frame reads this case's memory.
+  // The window is three strips. The prefetch fills both halves of the banks and stops with the
+  // third strip waiting for the first half, so the walker is busy with no read outstanding, and
+  // line 0 must come 2 cycles after its strobe. The walker ends once the third strip is in, a
+  // strip before the frame ends, and WALKER_BUSY must then read 0 while FRAME_ACTIVE is 1.
+  // ENABLE is cleared during the frame, so that no later frame reads this case's memory.
   task automatic long_line_frame(string name);
     logic [31:0] late_before;
     logic [31:0] late_after;
     int          bursts_before;
+    int          bursts_done;
     int          bursts;
     int          quiet;
     int          frames_before;
+    int          line_done;
     realtime     fetch_start;
     realtime     limit;
 
@@ -1704,7 +1819,7 @@ module munia_pfe_tb;
     fetch_start = $realtime;
     wait_register(REG_STATUS, 32'h1, 32'h1, 5000.0, "STATUS.FRAME_ACTIVE");
 
-    // strip read: no read outstanding and no new request for 500 ns
+    // prefetch stopped: no read outstanding and no new request for 500 ns
     quiet = 0;
     limit = $realtime + 40000.0;
     while (quiet < 400 && $realtime < limit) begin
@@ -1717,8 +1832,8 @@ module munia_pfe_tb;
     end
     if (quiet < 400)
       fail($sformatf("%s: reads still running after %0.0f ns", name, $realtime - fetch_start));
-    $display("%s: strip read in %0.0f ns", name, $realtime - fetch_start - 500.0);
-    #500;
+    $display("%s: prefetch stopped after %0.0f ns", name, $realtime - fetch_start - 500.0);
+    read_expect(REG_STATUS, 32'h3, 32'h3, {"STATUS with the third strip of ", name, " waiting"});
 
     frames_before = frames_checked;
     gaps = 0;
@@ -1728,9 +1843,20 @@ module munia_pfe_tb;
     start_frame();
     apb.write(REG_CTRL, 32'd0);
     timing_hold_last = 1'b0;
+
+    // walker done with a strip still to go
+    wait_lines(8, name);
+    wait_walker_done(1'b1, 0.0, frame_timeout_ns(), name);
+    bursts_done = axi_memory.ar_count;
+    line_done = lines_done;
+    if (!frame_open || line_done > expect_lines - 4)
+      fail($sformatf("%s: WALKER_BUSY fell at line %0d of %0d", name, line_done, expect_lines));
+
     wait_frame(frames_before, name);
     line0_check = 1'b0;
     gap_check = 1'b0;
+    if (axi_memory.ar_count != bursts_done)
+      fail($sformatf("%s: %0d reads after WALKER_BUSY fell", name, axi_memory.ar_count - bursts_done));
 
     apb.read(REG_LATE_LINES, late_after);
     if (late_after[15:0] != late_before[15:0])
@@ -1739,8 +1865,8 @@ module munia_pfe_tb;
       fail($sformatf("%s: %0d cycles without a pair while lines were owed", name, gaps));
     if (frames_checked > frames_before && frame_rate < 2.0)
       fail($sformatf("%s: %0.3f pixels per cycle, expected 2", name, frame_rate));
-    $display("%s: %0d lines of %0d pixels, %0d bursts, %0.3f pixels per cycle", name, expect_lines,
-             2 * pairs_per_line, axi_memory.ar_count - bursts_before, frame_rate);
+    $display("%s: %0d lines of %0d pixels, %0d bursts, WALKER_BUSY 0 from line %0d, %0.3f pixels per cycle", name,
+             expect_lines, 2 * pairs_per_line, axi_memory.ar_count - bursts_before, line_done, frame_rate);
     #2000;
     read_expect(REG_STATUS, 32'h3, 32'h0, {"STATUS after ", name});
   endtask
