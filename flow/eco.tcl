@@ -78,6 +78,68 @@ foreach inst [$block getInsts] {
     incr reverted
   }
 }
+
+# HOLD BY THRESHOLD VOLTAGE
+# What hold misses is mended without new cells: cells on the failing path with setup slack to
+# spare go to a slower threshold voltage (SLVT to LVT, LVT to RVT), which keeps their footprint.
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_SL _L _L _R} {
+    if {[regsub "${from}\$" $name $to slower]} {
+      return [[ord::get_db] findMaster $slower]
+    }
+  }
+  return NULL
+}
+
+set swapped_for_hold 0
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  # Path objects die with the next timing query, so their pins are read out first.
+  set path_pins {}
+  foreach path $paths {
+    lappend path_pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+  }
+  set candidates {}
+  foreach names $path_pins {
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < 40} {
+        continue
+      }
+      set slower [slower_master [$inst getMaster]]
+      if {$slower ne "NULL" && $inst ni $candidates} {
+        lappend candidates $inst
+        break
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    break
+  }
+  foreach inst $candidates {
+    $inst swapMaster [slower_master [$inst getMaster]]
+    incr swapped_for_hold
+  }
+  utl::info FLW 746 "ECO hold round $round: [llength $paths] endpoints, [llength $candidates] cells to a slower threshold voltage"
+}
+utl::info FLW 747 "ECO: $swapped_for_hold swaps for hold"
+
 global_route -end_incremental
 utl::info FLW 745 "ECO: $reverted cells sized up by repair were set back to their masters"
 if {[llength [$block getInsts]] != [dict size $before]} {
