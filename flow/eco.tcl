@@ -43,9 +43,9 @@ report_worst_slack -min
 
 # REPAIR
 # Setup is repaired by threshold-voltage swaps alone, which keep every cell's footprint, pins and
-# wires, so the routed database needs no new routing. Hold repair adds cells, and an incremental
-# detailed route of this database re-routed every net (1.2 million markers at 30% of its first
-# pass), so it is not part of this stage.
+# wires, so the routed database needs no new routing. Hold is mended the same way (below): the
+# resizer's hold repair adds cells, and an incremental detailed route of this database re-routed
+# every net (1.2 million markers at 30% of its first pass).
 source [file join [file dirname [info script]] pre_global_route.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
