@@ -1058,8 +1058,7 @@ Verification plan
 
 The reference model (``model/``) and the case generator come before the RTL. The top-level
 testbench is written from this specification by someone other than the RTL's author, and
-checks every output pair against the model's expected stream. It has these eleven runs, all
-under 40 s together.
+checks every output pair against the model's expected stream. It has these eleven runs.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1092,10 +1091,15 @@ under 40 s together.
        mode and active configuration kept
    * - test=resync
      - px_frame_start mid-frame and in BLANK, with reads outstanding, followed by checked
-       frames
+       frames. Two abandoned frames with reads outstanding (a mid-frame px_frame_start and a
+       core reset), after which STATUS.WALKER_BUSY must fall within 200 ns of the last owed
+       read and no read may follow
    * - test=windows
      - window rules and BAD_WINDOW, the longest lines (2,160 pixels at ROT 90, 2,048 at
-       ROT 0), window positions
+       ROT 0) over three strips each, so that both bank halves fill and the third strip
+       waits, window positions, and flipped adjacent-window pairs at ROT 0, 90, 180 and 270.
+       STATUS.WALKER_BUSY must read 1 while a read is outstanding and fall once the last
+       read has returned while FRAME_ACTIVE is still 1
    * - test=regs
      - every register's reset value and access, unmapped addresses, write-1-to-clear against
        events, COMMIT while pending, writes during a pending COMMIT, apb_irq, the registers
@@ -1110,14 +1114,20 @@ The project's own scripts cover what the sign-off command does not measure.
   without delays, with sources of exactly 50% duty, over 50 switches at random phase. Every
   output pulse must be a whole phase of a source, so none is shorter than 454.5 ps. It also
   applies a reset during a switch, withdraws a request while the new source is stopped, and
-  restarts a source with its pipeline part way. The cells' own duty distortion is left to the
-  pulse-width slack in timing.
+  restarts a source with its pipeline part way. Its routed mode runs the switch cut from the
+  final netlist with the routed delays (SDF at SS and FF) and measures every phase at the
+  switch output against 454.5 ps, so the cells' duty distortion shows there as well as in the
+  pulse-width slack of timing.
 * The scan shift simulation shifts a pattern through every chain of the scan netlist and
   checks it at scan_out with the chain's length and inversion.
 * The four-state reset simulation (Icarus) applies the resets from an unknown start and
   checks that no control output is unknown after reset. Only m_axi_araddr, m_axi_arlen and
   px_data, which carry meaning only with their valid, are left out.
 * The clock-tree script checks insertion, the 40 ps between modes and skew per tree.
+* The two return-buffer mutants that no port shows (a stuck write enable of bank 2 and
+  bit 1 of the chroma done count) are proved equivalent by k-induction in
+  ``tb/formal/return_buffer_mutants.sby``, with the descriptor queues' bound on the words
+  held (51 luma, 34 chroma) assumed at the unit's ports.
 * The floorplan check (``scripts/check_floorplan.py``) holds the placed design and the flow's
   settings to the floorplan and scan rules, and counts the SLVT share.
 
