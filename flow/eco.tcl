@@ -42,68 +42,46 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Setup is repaired by threshold-voltage swaps alone, which keep every cell's footprint, pins and
-# wires, so the routed database needs no new routing. Hold is mended the same way (below): the
-# resizer's hold repair adds cells, and an incremental detailed route of this database re-routed
-# every net (1.2 million markers at 30% of its first pass).
-source [file join [file dirname [info script]] pre_global_route.tcl]
-set_dont_use $::env(DONT_USE_CELLS)
-
+# Setup and hold are mended by threshold-voltage swaps alone, which keep every cell's footprint,
+# pins and wires, so the routed database needs no new routing. The resizer is not used: its swaps
+# need a global router running, and closing that incremental route took the detailed wires of the
+# touched nets with it (r08: 19 open nets; r07: 27). Its hold repair adds cells, and an
+# incremental detailed route of this database re-routed every net.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
-# The resizer reports each swap to the global router, which must be running (a swap without it
-# crashed in grt::GlobalRouter::addDirtyNet). Its guides are not used afterwards.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-
-# The resizer has no switch against sizing up, so a cell that changed its footprint goes back to
-# its old master.
-set reverted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 742 "ECO added $name"
-  }
-  lassign [dict get $before $name] master location
-  if {[$inst getLocation] ne $location} {
-    utl::error FLW 744 "ECO moved $name"
-  }
-  set now [$inst getMaster]
-  if {[$now getWidth] != [$master getWidth] || [$now getHeight] != [$master getHeight]} {
-    $inst swapMaster $master
-    incr reverted
-  }
-}
-
-# HOLD BY THRESHOLD VOLTAGE
-# What hold misses is mended without new cells: cells on the failing path with setup slack to
-# spare go to a slower threshold voltage (SLVT to LVT, LVT to RVT), which keeps their footprint.
-proc slower_master {master} {
+proc swapped_master {master direction} {
   set name [$master getName]
-  foreach {from to} {_SL _L _L _R} {
-    if {[regsub "${from}\$" $name $to slower]} {
-      return [[ord::get_db] findMaster $slower]
+  set steps [dict get {slower {_SL _L _L _R} faster {_R _L _L _SL}} $direction]
+  foreach {from to} $steps {
+    if {[regsub "${from}\$" $name $to other]} {
+      return [[ord::get_db] findMaster $other]
     }
   }
   return NULL
 }
 
-set swapped_for_hold 0
-for {set round 1} {$round <= 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
+# One cell a failing path and round: the first cell along the path that has another threshold
+# voltage and keeps the other check's slack above the guard.
+proc swap_round {check guard} {
+  set block [ord::get_db_block]
+  if {$check eq "setup"} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set direction faster
+    set other slack_min
+  } else {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set direction slower
+    set other slack_max
   }
   # Path objects die with the next timing query, so their pins are read out first.
   set path_pins {}
   foreach path $paths {
     lappend path_pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
   }
-  set candidates {}
+  set chosen {}
   foreach names $path_pins {
     foreach name $names {
       set pin [sta::find_pin $name]
@@ -115,33 +93,49 @@ for {set round 1} {$round <= 6} {incr round} {
         continue
       }
       set inst [$iterm getInst]
-      if {$inst eq "NULL"} {
+      set slack [get_property $pin $other]
+      if {$slack eq "" || $slack < $guard || $inst in $chosen} {
         continue
       }
-      set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup < 40} {
-        continue
-      }
-      set slower [slower_master [$inst getMaster]]
-      if {$slower ne "NULL" && $inst ni $candidates} {
-        lappend candidates $inst
+      if {[swapped_master [$inst getMaster] $direction] ne "NULL"} {
+        lappend chosen $inst
         break
       }
     }
   }
-  if {![llength $candidates]} {
-    break
+  foreach inst $chosen {
+    $inst swapMaster [swapped_master [$inst getMaster] $direction]
   }
-  foreach inst $candidates {
-    $inst swapMaster [slower_master [$inst getMaster]]
-    incr swapped_for_hold
-  }
-  utl::info FLW 746 "ECO hold round $round: [llength $paths] endpoints, [llength $candidates] cells to a slower threshold voltage"
+  utl::info FLW 746 "ECO $check: [llength $paths] endpoints, [llength $chosen] cells $direction"
+  return [list [llength $paths] [llength $chosen]]
 }
-utl::info FLW 747 "ECO: $swapped_for_hold swaps for hold"
 
-global_route -end_incremental
-utl::info FLW 745 "ECO: $reverted cells sized up by repair were set back to their masters"
+set swaps [dict create setup 0 hold 0]
+foreach {check guard} {setup 20 hold 40} {
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [swap_round $check $guard] failing count
+    dict incr swaps $check $count
+    if {!$failing || !$count} {
+      break
+    }
+  }
+}
+utl::info FLW 747 "ECO: [dict get $swaps setup] swaps for setup, [dict get $swaps hold] for hold"
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 742 "ECO added $name"
+  }
+  lassign [dict get $before $name] master location
+  if {[$inst getLocation] ne $location} {
+    utl::error FLW 744 "ECO moved $name"
+  }
+  set now [$inst getMaster]
+  if {[$now getWidth] != [$master getWidth] || [$now getHeight] != [$master getHeight]} {
+    utl::error FLW 745 "ECO changed the footprint of $name"
+  }
+}
 if {[llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 743 "ECO removed cells"
 }
