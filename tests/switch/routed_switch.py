@@ -237,12 +237,23 @@ class Delays:
                        "timing checks left out": 0}
 
     def latency(self, port, gate, gate_pin, output):
-        # Port to the clock gate, the gate, the gate to the OR, the OR: rise and fall
+        # Port to the clock gate (through the port's input buffer where there is one), the gate,
+        # the gate to the OR, the OR: rise and fall
+        feeds = [driver for driver, load in self.wires if load == f"{gate}.CLK"]
+        if len(feeds) != 1:
+            raise KeyError((port, f"{gate}.CLK"))
+        feed = feeds[0]
         total = []
         for edge in (0, 1):
-            steps = [self.wires[(port, f"{gate}.CLK")][edge], self.paths[(gate, "CLK", "GCLK")][edge],
-                     self.wires[(f"{gate}.GCLK", f"{output}.{gate_pin}")][edge],
-                     self.paths[(output, gate_pin, "Y")][edge]]
+            if feed == port:
+                steps = [self.wires[(port, f"{gate}.CLK")][edge]]
+            else:
+                buffer = feed.rpartition(".")[0]
+                steps = [self.wires[(port, f"{buffer}.A")][edge], self.paths[(buffer, "A", "Y")][edge],
+                         self.wires[(feed, f"{gate}.CLK")][edge]]
+            steps += [self.paths[(gate, "CLK", "GCLK")][edge],
+                      self.wires[(f"{gate}.GCLK", f"{output}.{gate_pin}")][edge],
+                      self.paths[(output, gate_pin, "Y")][edge]]
             total.append(sum(steps))
         return total
 
