@@ -14,7 +14,8 @@ when it gives a visible fault or fails in a reachable corner or test, and low fo
 difference that no target covers. The status names the runs that pass on the design as it
 stands. A cover marked planned, not run has not run yet. The clock tree report and the
 routed timing have run on the first routed database (run r07), where the core tree misses
-its targets, so the rows that rest on them stay open.
+its targets, so the rows that rest on them stay open. Run r08 (the designed tree top) missed
+them again on the routed database.
 
 Plan review
 ===========
@@ -118,7 +119,8 @@ Plan review
        and every core sink lies within about 300 um of the clock pins.
      - scripts/clock_tree_report.tcl per mode, and scripts/check_floorplan.tcl
      - scripts/check_floorplan.tcl passes. Tree stage (r05): 338.4 ps in func_hi and
-       341.6 ps in func_lo. Routed (r07): 394.3 and 399.1 ps, open
+       341.6 ps in func_lo. Routed (r07): 394.3 and 399.1 ps. Tree stage (r08): 384.2 ps.
+       Routed (r08): 450.1 and 449.9 ps, open
    * - 10
      - In func_hi the clk_disp leg's synchronizer near the pins (20 to 40 ps of latency) and
        the core registers (320 to 340 ps) were both on clk_disp. Skew read about 300 ps
@@ -128,9 +130,9 @@ Plan review
        with the switch flops left on the source clocks. Skew is measured per tree, and the
        signals between switch and core pass synchronizers with a written bound.
      - scripts/clock_tree_report.tcl per tree and mode, and the crossings check at sign-off
-     - Tree stage (r05): core skew 62.5 ps, clk_fab 54.3 ps, clk_apb 22.4 ps. Routed (r07):
-       core 146.7 ps (open), clk_fab 77.6 ps, clk_apb 18.1 ps. Crossings at sign-off (r07):
-       two entries out of date, corrected and not rerun
+     - Tree stage (r05): core skew 62.5 ps, clk_fab 54.3 ps, clk_apb 22.4 ps. Routed (r08):
+       core 132.0 ps (open), clk_fab 34.2 ps, clk_apb 19.7 ps. Crossings (r08, stopped run):
+       one unlisted bit, entry added and not rerun
 
 Later cases
 ===========
@@ -234,7 +236,8 @@ findings below are ranked by severity.
        root and a sub-hub at the group's centre, with repeaters every 100 um, and the
        branches' different lengths are made up by delay buffers.
      - scripts/clock_tree_report.tcl at the tree stage, global route and sign-off
-     - Tree stage (r08): core 384.2 ps against 350, open
+     - Tree stage (r08): core 384.2 ps against 350. Routed (r08): 450.1 ps, open, because
+       the branch to the east channel's sub-hub was routed around the luma banks
    * - 18
      - Lining up the middles of the regions' windows raises the insertion by up to half the
        widest window, and SRAM clock pins joined after balancing would shift the windows.
@@ -242,7 +245,8 @@ findings below are ranked by severity.
      - The SRAM clock pins join the tree before balancing and count in the windows. The
        latest region gets no delay, and the skew limit applies to every sink.
      - scripts/clock_tree_report.tcl, every sink of each tree
-     - Tree stage (r08): core skew 51.7 ps, widest region 46 ps
+     - Tree stage (r08): core skew 51.7 ps, widest region 46 ps. Routed (r08): 132.0 ps,
+       open (the delay buffers were set on the placement estimate)
    * - 19
      - Delay buffers are cell delay, and branch wires are wire delay. At FF the cells speed
        up more than the wires, so balanced regions drift apart (about 9 ps a buffer at FF
@@ -251,7 +255,7 @@ findings below are ranked by severity.
      - Skew and hold are judged at FF as well as SS. Fewer delay buffers where the
        branches can be matched by length.
      - sign-off clocks (port skew at every corner) and slack at FF
-     - planned, not run
+     - r08: hold misses by 4.0 ps at FF on one SRAM input behind the delayed regions
    * - 20
      - A small region for which the tree builder inserts no buffer would have the hub drive
        its flops over a long wire once the tap is taken out.
@@ -266,7 +270,8 @@ findings below are ranked by severity.
      - Chains are stitched by location within one tree each (scan section). Hold in
        scan_shift is judged at FF.
      - sign-off slack scan_shift at FF, scripts/scan_shift_sim.py
-     - planned, not run on r08
+     - r08 ECO database: scan_shift hold met at SS and TT, one FF miss shared with the
+       functional modes (-4.0 ps)
    * - 22
      - clk_fab had no stage budget of its own, and its far corner lies about 380 um from
        the pins.
@@ -274,7 +279,7 @@ findings below are ranked by severity.
      - clk_fab uses the same structure (eight regions, two groups) and the same 350 ps
        limit, measured by the same script.
      - scripts/clock_tree_report.tcl
-     - Tree stage (r08): clk_fab 333.3 ps, skew 31.4 ps
+     - Tree stage (r08): clk_fab 333.3 ps, skew 31.4 ps. Routed (r08): 341.4 ps, 34.2 ps
    * - 23
      - M8 at 10.8 um puts via stacks from the rails through M3 to M7 twice as often, which
        takes signal tracks and may break via rules.
@@ -282,7 +287,7 @@ findings below are ranked by severity.
      - The stacks stand on the existing M5 and M6 strap crossings only. Global-route overflow
        per layer and sign-off drc judge it.
      - global route overflow, sign-off drc and routing
-     - planned, not run on r08
+     - r08: global route 0 overflow; sign-off routing passes, IR drop passes
    * - 24
      - OR3x2 falls about 16 ps slower than it rises at SS, so every clk_disp low phase at the
        switch output is about 438 ps against the 454.5 ps of the requirements, with or
@@ -291,4 +296,4 @@ findings below are ranked by severity.
      - None yet. The switch test on the routed netlist measures every phase with the routed
        delays, and its failure is listed.
      - tests/switch/run.sh --routed
-     - r07: 438.4 ps at SS and 446.7 ps at FF, open
+     - r07: 438.4 ps at SS and 446.7 ps at FF. r08: 437.6 and 446.8 ps, open

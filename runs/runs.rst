@@ -89,3 +89,12 @@ parasitics before the tree and no repair after placement.
      - 0
      - 0 router violations
      - see the record
+   * - `r08 <r08_tree_top.rst>`_
+     - 234ca48 flow on RTL 12341d6, ECO of 01cf2db
+     - detailed route, GDS, ECO, sign-off by parts
+     - +3.7 (signoff, SS, func_hi, ECO database)
+     - 0
+     - -4.0 (signoff, FF, one endpoint)
+     - 0
+     - 0 router violations
+     - 65,079 um2 with fill and macros

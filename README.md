@@ -9,99 +9,80 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Routed design, run r07](runs/r07_final.png)
+![Routed design, run r08](runs/r08_final.png)
 
-The picture is the routed design of run r07 (cells coloured by unit, fill and taps left out,
+The picture is the routed design of run r08 (cells coloured by unit, fill and taps left out,
 macros grey).
 
 ## Status
 
 Not signed off. RTL freeze is declared at commit 4bf175a (synthesis: 86,737 cells, 11,074.9 um2;
 macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% and 1.2:1, see
-the specification's Floorplan section); from then on an RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit. Run r07 built it from an empty build
-folder to a routed database and GDS (flow of c514cd4; the ECO as committed in 10b695a but still
-extracting in its own session, the change made last in that commit) and ran the whole sign-off
-on it: `signoff run` gave SIGNOFF FAIL with 19 checks passed and crossings, routing, ir, drc,
-lvs, parasitics, slack, clocks and electrical failed. Every failed item is listed in
-signoff/pending with its figure and cause. Most of the layout misses come from one fault of the
-ECO stage (it wrote its database after an extraction, which drops the router's patches), which
-is fixed in the committed ECO but not yet run again. The figures below come from the run and
-commit named in each row.
+the specification's Floorplan section). One RTL change has followed it, 12341d6, which makes
+STATUS.WALKER_BUSY follow the interface specification (the reason is named in the commit).
 
-| target (the specification's) | limit | measured | run, commit |
+Run r08 (RTL of 12341d6, flow of 234ca48, runs/r08_tree_top.rst) is the latest routed
+database, with the ECO of 01cf2db. Its full sign-off run was started and stopped part way
+(out of memory, beside an experiment), so r08 has been judged by parts with `signoff run
+--only`: the layout and timing groups on the flow's own database, and lvs, parasitics, slack,
+routing, electrical and ir on the ECO's database. The figures below name their run. The last
+complete `signoff run` is r07's (SIGNOFF FAIL, 19 checks passed, runs/signoff.csv).
+
+| target (the specification's) | limit | measured | run, database |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | r07 sign-off bench |
-| line-start strobe to first valid pixel | at most 8 core cycles | 2 | r07 sign-off bench |
-| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +10.3 ps (func_hi, SS); func_lo +184.9, scan_shift +184.9 | r07, signoff slack |
-| hold at SS, TT and FF | 0 ps | -6.5 ps at FF in each mode, one endpoint of 35,104; SS and TT met | r07, signoff slack (pending) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 394.3 and 399.1 ps, 4.8 ps apart | r07, scripts/clock_tree_report.tcl (pending) |
-| clk_fab insertion | at most 350 ps | 324.0 ps | r07, scripts/clock_tree_report.tcl |
-| skew per tree | at most 80 ps | core 146.7, clk_fab 77.6, clk_apb 18.1 ps | r07, scripts/clock_tree_report.tcl (pending for the core) |
-| starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, core 285.66 x 238.14 um, die 289.98 x 242.46 um | r07, 4bf175a |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r07 |
-| SLVT share | at most 35% of cells | 5.6% of 91,208 cells | r07, scripts/cell_mix.py |
-| static IR drop | at most 2% per rail | 2.53% VSS, 2.32% VDD | r07, signoff ir (pending) |
-| power, func_hi workload at TT | no limit | 144.2 mW (22.1 mW clock, 1.8 mW leakage) | r07, signoff power |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | 65 switches pass on RTL and gate netlist; bench test=modes passes | r07 own checks |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end on the final netlist | r07, scripts/scan_shift_sim.py |
-| no unknown control output after reset | none | 181 checks pass | r07, scripts/reset_xcheck.py |
-| coverage | 90% of lines and branches | 99.55% lines, 99.32% branches | r07 sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | r07 sign-off mutants |
-| gate-level bench | synthesized and final netlists | passes from three random starts and all ones | r07 sign-off gatesim |
-| equivalence, final against synthesized | proved | 16,354 registers and 166 outputs proved | r07 sign-off equiv |
-| size | about 50,000 cells | 86,737 synthesized (78,386 without buffers and ties) | r07 (pending: cell_count) |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | bench on the RTL of 12341d6 (signoff run --only bench) |
+| line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
+| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.7 ps (func_hi, SS); -15.1 ps before the ECO | r08, ECO database (signoff slack) |
+| hold at SS, TT and FF | 0 ps | -4.0 ps at FF in each mode, one SRAM input; -18.4 ps before the ECO | r08, ECO database (pending) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 450.1 and 449.9 ps, 0.2 ps apart | r08, scripts/clock_tree_report.tcl (pending) |
+| clk_fab insertion | at most 350 ps | 341.4 ps | r08, scripts/clock_tree_report.tcl |
+| skew per tree, every sink | at most 80 ps | core 132.0, clk_fab 34.2, clk_apb 19.7 ps | r08, scripts/clock_tree_report.tcl (pending for the core) |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew 52.4 ps) | r08, flow database (signoff clocks) |
+| power, func_hi workload at TT | no limit | 142.0 mW (19.9 mW clock, 1.8 mW leakage, 101.5 mW macros from their Liberty) | r08, flow database (signoff power) |
+| slew, capacitance, port buffers | pass | port buffers pass; 82 pins over 320 ps at SS (worst 458.0 ps) | r08, flow database (signoff electrical, pending) |
+| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD, at the north register file | r08, flow database (signoff ir) |
+| routing, LVS, parasitics | pass | pass; LVS and parasitics also on the ECO database | r08 (signoff routing, lvs, parasitics) |
+| DRC | no class beyond a stock block's | pass (145 of the die's 725 windows; 103,835 markers in 17 classes that stock blocks break too, not judged) | r08, flow database (signoff drc) |
+| clock-domain crossings | every crossing listed | one unlisted, entry added, not rerun | r08, stopped full run (pending) |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, core 285.66 x 238.14 um, die 289.98 x 242.46 um | r07 and r08, frozen outline |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r08 |
+| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 synthesized | r08 synthesis of 12341d6 |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.6 ps (SS), 446.8 ps (FF); mode bench on the final netlist passes | r08 (tests/switch, pending: switch_routed) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end | r08 first ECO database, scripts/scan_shift_sim.py |
+| no unknown control output after reset | none | 181 checks pass | r08 stopped run, scripts/reset_xcheck.py |
+| SLVT share, utilization, outline | SLVT at most 35% | pass | r08 stopped run, scripts/cell_mix.py |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.55%, 99.33%; 29 of 30 and 19 of 20, the two survivors proved equivalent | bench of 60d0dee (signoff coverage, mutants) |
+| equivalence, final against synthesized | proved | proved | r08 stopped run (signoff equiv) |
 
-The project's own checks of the same run (`make signoff`, scripts/signoff.sh, 4 passed and 2
-failed, the signoff command being one of the failed):
-
-| check | result | figures |
-|---|---|---|
-| scan shift simulation, final netlist | pass, 24 of 24 | 16 chains shift a pattern end to end |
-| four-state reset simulation (Icarus) | pass, 181 of 181 | no control output unknown after any reset |
-| clock switch test | pass | 65 switches, 2,207 output pulses, RTL and gate netlist |
-| clock tree, SS, extracted | fail, 7 of 11 (pending: clock_tree) | core insertion 394.3 ps (func_hi) and 399.1 ps (func_lo) against 350, modes 4.8 ps apart, core skew 146.7 ps against 80; clk_fab 324.0 ps and 77.6 ps; clk_apb 239.0 ps and 18.1 ps |
-| SLVT share, utilization, outline | pass, 10 of 10 | SLVT 5.6% of 91,208 cells; 54.02% at the floorplan; 289.98 x 242.46 um, 1.196:1 |
+The hand-off views (`make views`) build from r08's ECO database with no failure: the plain
+SDC reads alone and gives the project's slack in every mode, the insertion delay file equals
+the clock-tree report, and the Liberty models read 2 to 44 ps more setup slack at the ports
+than flat timing (runs/r07_views.rst for the method). Release 1.0 is not declared.
 
 ## Open items
 
-- Routing, DRC, LVS and parasitics fail on the ECO's database: 27 open nets, 28,055 min-area
-  and 8,975 corner-spacing markers, and 34,874 V1 enclosure markers in the GDS. The cause is
-  known (the ECO extracted parasitics before writing its database, which drops the router's
-  patches) and the committed ECO now reads the final report's SPEF; it has not been run again.
-- One hold miss at FF (-6.5 ps) on a scan shift path whose capture clock comes 145 ps late
-  through a branch that reaches from the top of the luma macro row down the east channel. The
-  ECO repairs setup by threshold-voltage swaps only; hold repair by new cells on the routed
-  database is open (an incremental detailed route there rerouted every net).
-- Static IR drop is 2.53% on VSS and 2.32% on VDD against 2%, worst at the north register
-  files.
-- The clock switch's and test muxes' own flops hang on the source clock nets with no buffer,
-  which fails the clocks check and the port-buffer item; 76 pins exceed the 320 ps transition
-  limit at SS.
-- The crossings check found walker_idle's new flop unlisted and two luma queue pointers that
-  no entry takes; the configuration is corrected and not yet rerun.
-- The tree's root nets share their root buffers' names, which OpenSTA's SPEF reader confuses
-  (STA-1652); the ECO renames them, and the tree hook should name them apart.
-- The core tree misses its targets on the routed database: 394.3 ps of insertion against 350
-  and 146.7 ps of skew against 80 (the placement estimate read 419 and 154 at the tree stage).
-  The late sinks hang on the branch that reaches down the east luma channel; the early ones are
-  the SRAM clock pins hung ahead of the flops. clk_fab skew (77.6 ps) is within 3 ps of its
-  limit.
-- The design has 86,737 synthesized cells against about 50,000 in the requirements; the
-  rotation buffers, the walker's header stores and the decoders hold most of them.
-- The east half of the core holds little logic, and the south-east luma banks lie far from
-  their write assembly (r04, r07).
-- Two mutants survive, both in the return buffer (a stuck write enable of bank 2 and one bit
-  of the chroma done count). We argue that neither can reach the ports: the descriptor queue
-  bounds the words held to 54 (luma) and 36 (chroma) of 64, and the done count can only read
-  high by at most 4, which never changes a credit decision. No test shows either.
-- STATUS.WALKER_BUSY stays 1 for the whole frame, after the frame's reads have returned, while
-  the interface specification says it is 1 while the walker fetches or has reads outstanding.
-  Function is unaffected; the RTL or the interface text must change.
-- The bench fetches the longest lines for one strip only, at ROT 0 and ROT 90 in func_hi, and
-  an adjacent-window pair with a flip only at ROT 270 with FLIP_H.
-- CI took 22 minutes on a clean clone of 62b2b39 (aim 20), mostly the full-size placement and
-  the mutants.
+- The core tree misses on the routed database (450.1 ps, skew 132.0 ps). The tree stage read
+  384.2 ps and 51.7 ps. The router took the branch to the east channel's regions around the
+  luma banks (about 180 um for 78), and those regions carry delay buffers that were set on the
+  placement estimate. Balancing again after global routing, with delay taken out as well as
+  added, is the next step (runs/r08_tree_top.rst).
+- One hold miss at FF (-4.0 ps) on an SRAM data input behind the late east-channel regions.
+- 82 pins exceed the 320 ps transition limit at SS (worst 458 ps) in spite of the 30% margin.
+  Repair after detailed routing needs routing of the touched nets, which the ECO does not do.
+- At the switch output every clk_disp low phase is 437.6 ps at SS and 446.8 ps at FF against
+  the 454.5 ps of the requirements, with or without a switch, because the OR3 falls slower
+  than it rises (design review, finding 24). No fix is chosen yet.
+- The crossings entry for the luma queue's shared top pointer bit is added and not rerun.
+- No full `signoff run` has finished on r08; the checks above ran by parts on the flow's and
+  the ECO's databases. Placement guides by unit were not tried.
+- The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
+  the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
+  since r08 passes with M8 at 10.8 um alone.
+- The two surviving mutants are proved equivalent under an assumed bound on the words held
+  (51 luma, 34 chroma); the bound itself is not proved.
+- The Liberty models are optimistic at the ports by up to 44 ps of setup (write_timing_model
+  sets the derates aside and keeps one delay per arc); the top owner times the boundary flat.
+- CI took 21 minutes (1,267 s) on a clean clone of 83987b2 (aim 20).
 
 ## Layout of the repository
 
@@ -134,8 +115,9 @@ downloaded.
 | `make place-timing` | placed timing per mode at SS |
 | `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
 | `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database |
-| `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group and the project's own checks (scripts/signoff.sh); about 4 hours on 8 threads |
+| `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh) and the hand-off views; about 5 hours on 8 threads |
+| `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF, insertion delay, and their read-back (doc/integration.rst) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
-| `tests/switch/run.sh` | the clock switch test |
+| `tests/switch/run.sh` | the clock switch test on RTL and gate netlist; `--routed` runs it on the final netlist with SDF at SS and FF |
 
 build/ holds every generated result and is not committed; a checkout rebuilds it.
