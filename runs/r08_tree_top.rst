@@ -168,7 +168,9 @@ ECO database:
      - setup -15.1 ps (func_hi SS, 3 endpoints); hold -18.4 ps (FF), -7.3 ps (scan_shift SS)
      - setup +3.7 ps; hold -4.0 ps at FF, one endpoint
 
-Each pass above failed only on its stale pending row ("nothing fails under the pending row:
+With the luma queue's shared bit added to the Gray-pointer entry, crossings passes on the ECO
+database (19 of 20 items, the twentieth being its stale pending row). Each pass above failed
+only on its stale pending row ("nothing fails under the pending row:
 remove the row"), and those rows are removed. The worst hold path on the ECO database::
 
     fail hold/func_hi/FF: -0.003995 ns (at least 0), u_luma_rotation.bank_write_word[56]$_DFFE_PP_/QN

@@ -25,7 +25,7 @@ Run r08 (RTL of 12341d6, flow of 234ca48, runs/r08_tree_top.rst) is the latest r
 database, with the ECO of 01cf2db. Its full sign-off run was started and stopped part way
 (out of memory, beside an experiment), so r08 has been judged by parts with `signoff run
 --only`: the layout and timing groups on the flow's own database, and lvs, parasitics, slack,
-routing, electrical and ir on the ECO's database. The figures below name their run. The last
+routing, electrical, ir and crossings on the ECO's database. The figures below name their run. The last
 complete `signoff run` is r07's (SIGNOFF FAIL, 19 checks passed, runs/signoff.csv).
 
 | target (the specification's) | limit | measured | run, database |
@@ -43,7 +43,7 @@ complete `signoff run` is r07's (SIGNOFF FAIL, 19 checks passed, runs/signoff.cs
 | static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD, at the north register file | r08, flow database (signoff ir) |
 | routing, LVS, parasitics | pass | pass; LVS and parasitics also on the ECO database | r08 (signoff routing, lvs, parasitics) |
 | DRC | no class beyond a stock block's | pass (145 of the die's 725 windows; 103,835 markers in 17 classes that stock blocks break too, not judged) | r08, flow database (signoff drc) |
-| clock-domain crossings | every crossing listed | one unlisted, entry added, not rerun | r08, stopped full run (pending) |
+| clock-domain crossings | every crossing listed | pass, after the entry for the luma queue's shared top pointer bit | r08, ECO database (signoff crossings) |
 | starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, core 285.66 x 238.14 um, die 289.98 x 242.46 um | r07 and r08, frozen outline |
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r08 |
 | size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 synthesized | r08 synthesis of 12341d6 |
@@ -72,7 +72,6 @@ than flat timing (runs/r07_views.rst for the method). Release 1.0 is not declare
 - At the switch output every clk_disp low phase is 437.6 ps at SS and 446.8 ps at FF against
   the 454.5 ps of the requirements, with or without a switch, because the OR3 falls slower
   than it rises (design review, finding 24). No fix is chosen yet.
-- The crossings entry for the luma queue's shared top pointer bit is added and not rerun.
 - No full `signoff run` has finished on r08; the checks above ran by parts on the flow's and
   the ECO's databases. Placement guides by unit were not tried.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
