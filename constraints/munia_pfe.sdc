@@ -127,6 +127,20 @@ if {$sdc_mode eq "flow"} {
     -add_delay
 }
 
+# FLOW MARGINS AFTER THE TREE
+# These bind only the repairs after the tree is built, so placement is unchanged, and no mode file
+# reads them. Each tightens a check; none relaxes one.
+# - Fanout: two buffered nets of 110 and 144 loads in 7 x 15 um and 10 x 12 um read 221 ps of
+#   transition at global route and 338 to 350 ps once routed (r09), against 320. Above 64 loads
+#   the repair splits such a net.
+# - Scan inputs: the scan-in budget's reference pin is a core-tree sink, while some chains start on
+#   a clk_fab flop whose routed clock came 34 ps later at FF; r09's scan_in[2] then missed hold by
+#   3.6 ps at FF after passing the global-route repair. The repair keeps 15 ps more there.
+if {$sdc_mode eq "flow" && $tree_built} {
+  set_max_fanout 64 [current_design]
+  set_input_delay {*}[at_mean_arrival clk_test] -min -15 $scan_in
+}
+
 # ASYNCHRONOUS INPUTS AND OUTPUTS
 set async_bound 909
 

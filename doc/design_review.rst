@@ -357,8 +357,9 @@ wire at SS. The figures in the status column are measured.
        router puts a far branch on M2 or M3, that region moves later, and every other region
        gains delay buffers with it.
      - medium
-     - The target is the lowest middle that every region reaches by losing its own delay
-       buffers, so a late region pulls the others up only by what it cannot shed. Insertion
+     - The target is the lowest latest arrival that every region reaches by losing its own
+       delay buffers (window middles until r10), so a late region pulls the others up only
+       by what it cannot shed. Insertion
        is read after the balance in the global-route log (FLW-0770), before detailed routing.
      - flow log FLW-0768 and FLW-0770; scripts/clock_tree_report.tcl routed
      - r09: 0 added, 18 removed for the core; core windows 318.4 to 380.5 ps after the balance

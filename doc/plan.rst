@@ -966,10 +966,12 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   arrival windows line up with the latest one, on the placement estimate with clock wires
   on M5. Nothing is added to the latest region.
 * Balance after global routing. The regions are measured again with global-route
-  parasitics, which see the router's layers and detours. The target is the lowest window
-  middle that every region can reach by taking out its own delay buffers. Regions above it
-  lose delay buffers, and regions below it gain them. Setup, hold and slew are then
-  repaired again.
+  parasitics, which see the router's layers and detours, and lined up by their latest
+  sinks. The target is the lowest latest arrival that every region can reach by taking out
+  its own delay buffers. Regions above it lose delay buffers until none is later than the
+  target, and regions below it gain them while they stay at or under it. Lining up the
+  middles instead left the widest regions (up to 56 ps of window) 10 to 28 ps past the
+  target (r10). Setup, hold and slew are then repaired again, the slew with 40% in hand.
 * Clock nets are routed on M6 and M7 only, which carry about 40% less resistance per micron
   than M4 and M5. The placement estimate of the tree stage still takes M5.
 * clk_apb (632 sinks in the west) is small and is left to the tree builder.

@@ -488,8 +488,11 @@ proc balance_taps {tree master step_guess} {
 # router's detours and layers change that: r08's east-channel regions, early on the estimate and
 # given seven delay buffers each, ended 90 ps late once routed. After global routing the regions
 # are measured again with global-route parasitics, and delay buffers are added ahead of early taps
-# or taken out ahead of late ones. The common target is the lowest window middle that every region
-# can reach by taking out its own delay buffers.
+# or taken out ahead of late ones. The regions are lined up by their latest sinks, not by their
+# window middles: the common target is the lowest latest arrival that every region can reach by
+# taking out its own delay buffers, and no region is left later than it. Lining up the middles put
+# the widest regions' late ends 10 to 28 ps past the target (r10: 373.3 ps at the latest sink,
+# against 360.6 ps for the latest region end that no delay buffer can move).
 proc region_taps {tree} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -526,17 +529,20 @@ proc rebalance_taps {tree master step} {
   foreach tap $taps {
     set window [tap_window $tap]
     lappend windows $window
-    set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
-    lappend floors [expr {$middle - [llength [tap_delays $tap]] * $step}]
+    lappend floors [expr {[lindex $window 1] - [llength [tap_delays $tap]] * $step}]
   }
   set target [tcl::mathfunc::max {*}$floors]
-  utl::info FLW 773 [format "%s after global route: target window middle %.1f ps" $tree $target]
+  utl::info FLW 773 [format "%s after global route: target latest sink %.1f ps" $tree $target]
   set added 0
   set removed 0
   foreach tap $taps window $windows {
     lassign $window early late
-    set middle [expr {($early + $late) / 2}]
-    set count [expr {int(round(($target - $middle) / $step))}]
+    # Added buffers stop short of the target, and removed ones reach below it.
+    if {$late <= $target} {
+      set count [expr {int(floor(($target - $late) / $step + 0.1))}]
+    } else {
+      set count [expr {-int(ceil(($late - $target) / $step - 0.1))}]
+    }
     utl::info FLW 768 [format "%s %s: sinks at %.1f to %.1f ps, %d delay buffers, %+d" $tree \
       [$tap getName] $early $late [llength [tap_delays $tap]] $count]
     if {$count > 0} {

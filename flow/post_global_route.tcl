@@ -1,7 +1,8 @@
 # TAP BALANCE WITH GLOBAL-ROUTE PARASITICS
 # See BALANCE AFTER GLOBAL ROUTING in clock_taps.tcl. The moved clock arrivals change setup and
 # hold, so timing is repaired again, and slew after the last hold buffers (r08: four hold buffers
-# of the global-route repair drove 30 to 70 um wires at up to 456 ps at SS).
+# of the global-route repair drove 30 to 70 um wires at up to 456 ps at SS). The regions are lined
+# up by their latest sinks.
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] clock_taps.tcl]
 
@@ -34,6 +35,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Routed transitions came out up to 60% over this estimate on dense nets (r09: 221 ps here, 338 ps
+# routed, against 320), so this last repair keeps 40% in hand rather than the flow's 30%.
+set ::env(SLEW_MARGIN) 40
 repair_design_helper
 global_route -start_incremental
 detailed_placement
