@@ -973,7 +973,9 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   middles instead left the widest regions (up to 56 ps of window) 10 to 28 ps past the
   target (r10). Setup, hold and slew are then repaired again, the slew with 40% in hand.
 * Clock nets are routed on M6 and M7 only, which carry about 40% less resistance per micron
-  than M4 and M5. The placement estimate of the tree stage still takes M5.
+  than M4 and M5. The placement estimate of the tree stage still takes M5. The clock nets keep
+  the default width and spacing: the double spacing that the tree builder gives its root nets
+  stalled global routing on M6 and M7 in the central channel (r11).
 * clk_apb (632 sinks in the west) is small and is left to the tree builder.
 
 The budget below is for the latest region, the one farthest along its branch path from the

@@ -33,3 +33,13 @@ if {[info commands ::detailed_placement_stock] eq ""} {
 # 373.3 ps and clk_fab 308.8 to 331.9 ps after the balance, against 318.4 to 380.5 and 325.4
 # to 350.9 on M4 to M7; 0 overflow, 4.9% more wire).
 set_routing_layers -clock M6-M7
+
+# CLOCK ROOT SPACING
+# The tree builder gives its 27 root nets double spacing. With every clock net held to M6 and M7,
+# the router then stalled in the central channel at 76 overflows after 30 extra iterations, on the
+# 140 um apb_clock_root (r11). Without the rule the same database routed with no overflow.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
