@@ -161,7 +161,21 @@ run alone (``signoff run --only routing,clocks -j 6``)::
     PASS  routing      6 of 6 items passed, 1102 s
     PASS  clocks       27 of 27 items passed, 1937 s
 
-antenna, macros, sdc, constrained, exceptions, frozen, rebuilt and levels have not run on r09.
+The last eight groups were then run alone as well
+(``signoff run --only antenna,macros,sdc,constrained,exceptions,frozen,rebuilt,levels -j 4``, 32
+minutes, 2.4 GB at most in one process)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  macros       11 of 11 items passed, 425 s
+    PASS  constrained  26 of 26 items passed, 1920 s
+    PASS  exceptions   3 of 3 items passed, 1920 s
+    PASS  sdc          33 of 33 items passed, 1920 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+
+Every group has now run on r09's ECO database, in three runs. No single run has given a
+verdict.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,9 @@ pending rows, and was then killed out of memory by the machine (38 GB in the com
 process) before ten groups had reported (routing, clocks, antenna, macros, sdc, constrained,
 exceptions, frozen, rebuilt, levels), so it wrote no verdict and no runs/signoff.csv.
 Routing and clocks were then run alone with `signoff run --only routing,clocks -j 6`: routing
-passes (6 of 6 items) and clocks passes (27 of 27). The other eight groups have not run on
-r09. The last
+passes (6 of 6 items) and clocks passes (27 of 27). The other eight groups, run alone in the
+same way, pass (macros, sdc, constrained, exceptions) or have nothing to judge (antenna: the kit
+has no antenna rules; frozen, rebuilt, levels). The last
 complete `signoff run` is r07's (SIGNOFF FAIL, runs/signoff.csv). The figures below name their
 run; r09's come from its ECO database.
 
@@ -83,9 +84,8 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
   than it rises (design review, finding 24). The specification leaves the cells' duty
   distortion to the pulse-width slack, which passes at every flop. No fix is chosen yet.
 - A full `signoff run` at `-j 8` was killed out of memory on r08 and again on r09 (47 GB
-  machine). scripts/signoff.sh now runs it at `-j 4`, which has not yet run in full. On r09
-  the groups antenna, macros, sdc, constrained, exceptions, frozen, rebuilt and levels have
-  not run.
+  machine). scripts/signoff.sh now runs it at `-j 4`, which has not yet run in full. Every
+  group has run on r09, but in three separate runs, so there is no verdict.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
