@@ -1157,8 +1157,15 @@ The project's own scripts cover what the sign-off command does not measure.
 * The clock-tree script checks insertion, the 40 ps between modes and skew per tree.
 * The two return-buffer mutants that no port shows (a stuck write enable of bank 2 and
   bit 1 of the chroma done count) are proved equivalent by k-induction in
-  ``tb/formal/return_buffer_mutants.sby``, with the descriptor queues' bound on the words
-  held (51 luma, 34 chroma) assumed at the unit's ports.
+  ``tb/formal/return_buffer_mutants.sby``. The proof assumes at the unit's ports that a plane
+  holds at most 63 words written and not yet taken, that the chroma words held and reserved
+  stay within 36, the clear order between frames, and that both sides are reset together, at
+  power-on or later. The descriptor queues give the bound: at most 18 tiles of a plane are
+  issued and not yet decoded (16 queue entries, the queue's output register and the decoder's
+  own tile), which is 54 luma and 36 chroma words. ``scripts/bench_assumptions.sh`` runs every
+  bench run with ``tb/return_buffer_assumptions.sv`` bound to the return buffer, and a run
+  fails on any breach of these conditions. The conditions are checked in simulation, not
+  proved from the walker and decoder RTL.
 * The floorplan check (``scripts/check_floorplan.py``) holds the placed design and the flow's
   settings to the floorplan and scan rules, and counts the SLVT share.
 

@@ -33,6 +33,7 @@ step model python3 model/test_model.py
 step switch tests/switch/run.sh
 step switch_broken tests/switch/run.sh --expect-fail-broken
 step signoff_function signoff run signoff/munia_pfe.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function" -j 6
+step assumptions env ASSUMPTIONS_OUT="$out/assumptions" JOBS=3 bash scripts/bench_assumptions.sh
 
 wait "$flow_job"
 if [ "$(cat "$out/flow.rc")" = 0 ]; then

@@ -35,6 +35,7 @@ grep -E "^SIGNOFF" "$out/signoff.log" || echo "no verdict line in $out/signoff.l
 # OWN CHECKS
 step scan_shift python3 scripts/scan_shift_sim.py --odb "$results/6_final.odb" --chains "$base/scan_chains.txt"
 step reset_xcheck python3 scripts/reset_xcheck.py
+step assumptions env ASSUMPTIONS_OUT="$out/assumptions" bash scripts/bench_assumptions.sh
 step switch tests/switch/run.sh
 step switch_routed env FINAL_RESULTS="$results" tests/switch/run.sh --routed
 step clock_tree env FLOW_RESULTS="$results" FLOW_REPORTS="$out/clock_tree" \

@@ -18,14 +18,16 @@ endmodule
 
 // The return buffer between a writer and a reader that keep to the block's rules:
 // - each plane holds at most HELD_MAX words that were written and not yet taken, and the chroma
-//   words held and reserved stay within CHROMA_WORDS (the descriptor queues bound them to 51
-//   luma and 34 chroma words);
+//   words held and reserved stay within CHROMA_WORDS (at most 18 tiles of a plane are issued
+//   and not yet decoded: 16 descriptor queue entries, the queue's output register and the
+//   decoder's own tile, so 54 luma and 36 chroma words);
 // - the read side is cleared first, then the write side, with no write after that, and the read
 //   side resumes only after three edges of each clock;
-// - both sides leave reset together at power-on and are not reset again.
+// - both sides enter reset together, at power-on or at any later write edge, and leave it together
+//   once each clock has seen two edges in reset.
 module return_buffer_mutants #(
   parameter int HELD_MAX = 63,
-  parameter int CHROMA_WORDS = 34
+  parameter int CHROMA_WORDS = 36
 ) (
   input logic         wr_clk,
   input logic         rd_clk,
@@ -36,7 +38,8 @@ module return_buffer_mutants #(
   input logic         rd_clear_next,
   input logic         luma_ready_next,
   input logic         chroma_ready_next,
-  input logic [1:0]   grant_next
+  input logic [1:0]   grant_next,
+  input logic         reset_next
 );
 
   // STIMULUS
@@ -93,19 +96,60 @@ module return_buffer_mutants #(
     .chroma_beat_ready (chroma_beat_ready)
   );
 
-  // POWER-ON RESET
+  // RESETS
+  // Edges since power-on, and edges of each clock in the current reset. A reset starts at a
+  // write edge, which covers an asynchronous start, since both sides only sample it. The read
+  // side tells a new reset from the last one by the reset's phase.
   logic [1:0] wr_reset_edges = 2'd0;
   logic [1:0] rd_reset_edges = 2'd0;
+  logic [1:0] wr_low_edges = 2'd0;
+  logic [1:0] rd_low_edges = 2'd0;
+  logic       reset_held = 1'b1;
+  logic       reset_phase = 1'b0;      // toggles as a reset starts
+  logic       rd_phase = 1'b1;         // the phase that the read side last saw in reset
+  logic       rd_in_reset;             // the read side has seen the current reset
 
-  always_ff @(posedge wr_clk)
+  assign rst_n       = !reset_held;
+  assign rd_in_reset = !rst_n && rd_phase == reset_phase;
+
+  always_ff @(posedge wr_clk) begin
     if (wr_reset_edges != 2'd3)
       wr_reset_edges <= wr_reset_edges + 2'd1;
+    if (rst_n)
+      wr_low_edges <= 2'd0;
+    else if (wr_low_edges != 2'd3)
+      wr_low_edges <= wr_low_edges + 2'd1;
+    if (reset_next && !reset_held)
+      reset_phase <= ~reset_phase;
+    reset_held <= reset_next || (reset_held && !(wr_low_edges >= 2'd2 && rd_low_edges >= 2'd2 && rd_in_reset));
+  end
 
-  always_ff @(posedge rd_clk)
+  always_ff @(posedge rd_clk) begin
     if (rd_reset_edges != 2'd3)
       rd_reset_edges <= rd_reset_edges + 2'd1;
+    if (rst_n)
+      rd_low_edges <= 2'd0;
+    else if (!rd_in_reset)
+      rd_low_edges <= 2'd1;
+    else if (rd_low_edges != 2'd3)
+      rd_low_edges <= rd_low_edges + 2'd1;
+    if (!rst_n)
+      rd_phase <= reset_phase;
+  end
 
-  assign rst_n = wr_reset_edges >= 2'd2 && rd_reset_edges >= 2'd2;
+  always_comb begin
+    if (rst_n)
+      assert (wr_reset_edges >= 2'd2 && rd_reset_edges >= 2'd2 && rd_phase == reset_phase);
+    if (rd_in_reset)
+      assert (rd_low_edges != 2'd0);
+    assert (wr_low_edges <= wr_reset_edges && rd_low_edges <= rd_reset_edges);
+  end
+
+  // No write since the last reset
+  logic fresh = 1'b1;
+
+  always_ff @(posedge wr_clk)
+    fresh <= !rst_n || (fresh && !wr_valid);
 
   // CLEAR SEQUENCE
   logic       stopped = 1'b0;          // read side clear at its last edge
@@ -202,6 +246,10 @@ module return_buffer_mutants #(
   always_comb
     cover (read_used && u_return_buffer.read_address == probe && marked && !stray);
 
+  // A frame runs after a later reset
+  always_comb
+    cover (reset_phase && read_used);
+
   always_ff @(posedge rd_clk) begin
     read_started <= 1'b1;
     if (read_used && u_return_buffer.read_address == probe)
@@ -280,9 +328,9 @@ module return_buffer_mutants #(
         assert (7'(read_pointer[p] - taken[p]) == 7'(issued[p]));
         assert (issued[p] <= 2'd2);
       end
-      if (!rst_n && wr_reset_edges != 2'd0)
+      if (!rst_n && wr_low_edges != 2'd0)
         assert (written[p] == 7'd0);
-      if (!rst_n && rd_reset_edges != 2'd0)
+      if (rd_in_reset)
         assert (taken[p] == 7'd0 && read_pointer[p] == 7'd0 && first_copy[p] == 7'd0 && second_copy[p] == 7'd0
                 && read_copy[p] == 7'd0);
       if (running) begin
@@ -292,6 +340,9 @@ module return_buffer_mutants #(
       end
       if (flushed)
         assert (write_pointer[p] == 7'd0);
+      if (rst_n && fresh)
+        assert (write_pointer[p] == 7'd0 && read_pointer[p] == 7'd0 && done_pointer[p] == 7'd0
+                && first_copy[p] == 7'd0 && second_copy[p] == 7'd0 && read_copy[p] == 7'd0);
       if (rst_n && flush_edges >= 2'd1)
         assert (first_copy[p] == 7'd0);
       if (rst_n && flush_edges >= 2'd2)
@@ -306,7 +357,8 @@ module return_buffer_mutants #(
   // The walker reserves a burst's words when it grants the read, at most two chroma beats, and
   // frees one with each beat written. In a running frame the words held and reserved stay
   // within the descriptor bound. After the read side stops, the walker grants for at most
-  // three more write cycles, and it clears the write side only after that.
+  // three more write cycles, and it clears the write side only after that, unless nothing was
+  // written since a reset. After the clear it grants only once the read side runs again.
   logic [6:0] reserved;
   logic [1:0] granted [3];             // beats granted at the last three write edges
   logic [1:0] stop_edges = 2'd0;       // write edges since the read side cleared
@@ -327,16 +379,23 @@ module return_buffer_mutants #(
 
   always_comb begin
     assume (grant <= 2'd2);
-    if (!rst_n || flushed || stop_edges == 2'd3)
+    if ((flushed && rd_clear) || stop_edges == 2'd3)
       assume (grant == 2'd0);
-    if (wr_valid && wr_plane)
+    if (rst_n && wr_valid && wr_plane)
       assume (reserved != 7'd0);
     if (running)
       assume (8'(held[1]) + 8'(reserved) <= 8'(CHROMA_WORDS));
-    if (wr_clear || (stopped && !rd_clear))
+    if ((rst_n && wr_clear && !fresh) || (stopped && !rd_clear))
       assume (stop_edges == 2'd3);
     if (rd_clear && !stopped)
       assume (stop_edges == 2'd0);
+  end
+
+  // Grants in reset and after the clear, and an early clear after a reset, are reachable
+  always_comb begin
+    cover (!rst_n && grant != 2'd0);
+    cover (flushed && !rd_clear && grant != 2'd0);
+    cover (rst_n && wr_clear && fresh && stop_edges != 2'd3);
   end
 
   // CHROMA DONE COUNT WITH BIT 1 INVERTED
@@ -426,12 +485,14 @@ module return_buffer_mutants #(
       assert (8'(7'(write_pointer[1] - done_pointer[1])) + 8'(reserved) <= 8'(CHROMA_WORDS));
     if (rst_n && stopped)
       assert (done_pointer[1] == 7'd0);
-    if (!rst_n && wr_reset_edges != 2'd0)
+    if (!rst_n && wr_low_edges != 2'd0)
       assert (reserved == 7'd0);
     for (int k = 0; k < 3; k++) begin
       if (wr_reset_edges != 2'd0)
         assert (mutant_copy[k] == done_copy[k] + ahead(done_copy[k]));
-      if (!rst_n && wr_reset_edges != 2'd0)
+      if (!rst_n && wr_low_edges != 2'd0)
+        assert (done_copy[k] == 7'd0);
+      if (rst_n && fresh)
         assert (done_copy[k] == 7'd0);
       if (rst_n && (!stopped || 32'(stop_edges) <= k))
         assert (8'(7'(write_pointer[1] - done_copy[k])) + 8'(reserved) <= 8'(CHROMA_WORDS) + grant_window[k]);

@@ -89,8 +89,14 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- The two surviving mutants are proved equivalent under an assumed bound on the words held
-  (51 luma, 34 chroma); the bound itself is not proved.
+- The two surviving mutants are proved equivalent under conditions at the return buffer's
+  ports (63 words held a plane, 36 chroma words held and reserved, the clear order, resets of
+  both sides together), which scripts/bench_assumptions.sh checks in every bench run. The
+  conditions are not proved from the walker and decoder RTL, and the bench's runs reach only
+  36 luma and 23 chroma words. The proof's first conditions were wrong for the design (34
+  chroma words against the 36 that an all-raw frame reaches, no grant at frame start, no
+  early clear, reset at power-on only); the bench showed each, and the proof now assumes the
+  corrected conditions.
 - The Liberty models are optimistic at the ports (write_timing_model sets the derates aside
   and keeps one delay per arc); the top owner times the boundary flat.
 - Release 1.0 is not declared: no SIGNOFF PASS, and no `make signoff` from a clean checkout has
@@ -123,7 +129,7 @@ downloaded.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, switch test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, floorplan and supply checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, switch test, `signoff run --only lock,design,bench,coverage,mutants`, the proof conditions in every bench run, the flow through placement, floorplan and supply checks, `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow's stages (ORFS results under build/flow/) |
 | `make place-timing` | placed timing per mode at SS |
 | `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
@@ -132,6 +138,7 @@ downloaded.
 | `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh) and the hand-off views; about 5 hours on 8 threads |
 | `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF, insertion delay, and their read-back (doc/integration.rst) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
+| `scripts/bench_assumptions.sh` | every bench run on the RTL with the return buffer's proof conditions checked (tb/return_buffer_assumptions.sv); plusargs such as `+return_buffer_chroma_words=22` set other limits |
 | `tests/switch/run.sh` | the clock switch test on RTL and gate netlist; `--routed` runs it on the final netlist with SDF at SS and FF |
 
 build/ holds every generated result and is not committed; a checkout rebuilds it.
