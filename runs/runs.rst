@@ -116,3 +116,15 @@ parasitics before the tree and no repair after placement.
      - 0
      - not reached
      - not read
+   * - `r11 <r11_latest_sinks.rst>`_
+     - clean clone of 48fc3f5, global route again with a6a58e8
+     - detailed route, GDS, ECO, sign-off groups in two parts
+     - +0.1 (signoff, SS, func_hi, ECO database)
+     - 0
+     - +0.7 (signoff, FF, every mode)
+     - 0 (76 before a6a58e8)
+     - 0 router violations
+     - 39,711 design area (58%) at detailed route
+
+Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
+routed database and candidate cell chains).

@@ -9,9 +9,9 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Routed design, run r09](runs/r09_final.png)
+![Routed design, run r11](runs/r11_final.png)
 
-The picture is the routed design of run r09 (cells coloured by unit, fill and taps left out,
+The picture is the routed design of run r11 (cells coloured by unit, fill and taps left out,
 macros grey).
 
 ## Status
@@ -21,43 +21,43 @@ macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% a
 the specification's Floorplan section). One RTL change has followed it, 12341d6, which makes
 STATUS.WALKER_BUSY follow the interface specification (the reason is named in the commit).
 
-Run r09 (runs/r09_branch_paths.rst) is the latest routed database: the RTL of 12341d6, r08's
-synthesis and placement, and the tree, global-route and ECO hooks of 77936b6. Its full
-`signoff run` (scripts/signoff.sh, then at -j 8) passed 19 groups, left electrical and slack open on their
-pending rows, and was then killed out of memory by the machine (38 GB in the command's own
-process) before ten groups had reported (routing, clocks, antenna, macros, sdc, constrained,
-exceptions, frozen, rebuilt, levels), so it wrote no verdict and no runs/signoff.csv.
-Routing and clocks were then run alone with `signoff run --only routing,clocks -j 6`: routing
-passes (6 of 6 items) and clocks passes (27 of 27). The other eight groups, run alone in the
-same way, pass (macros, sdc, constrained, exceptions) or have nothing to judge (antenna: the kit
-has no antenna rules; frozen, rebuilt, levels). The last
-complete `signoff run` is r07's (SIGNOFF FAIL, runs/signoff.csv). The figures below name their
-run; r09's come from its ECO database.
+Run r11 (runs/r11_latest_sinks.rst) is the latest routed database. It was built by `make
+signoff` from a clean clone of 48fc3f5 with an empty build folder; global routing stopped on
+congestion, and the clone continued from its tree database with the fix of a6a58e8 (`make
+eco`). Its synthesis and placement equal r08's. Its sign-off groups ran in two parts beside
+each other (`signoff run --only slack,electrical,clocks,corners,parasitics -j 4` and `--only
+routing,drc,lvs,placement,grid,structure,antenna,macros,size,ir,power -j 3`), not as one run,
+so there is no verdict. On r11 every one of those groups passes except electrical (two pins
+over the slew limit, pending) and slack, whose only failure is the pending row of r09's hold
+miss, which r11 no longer has (the row is removed). The groups lock, design, bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions and the views have not
+run on r11; their figures below are r09's, whose synthesis and RTL r11 shares. The last complete
+`signoff run` is r07's (SIGNOFF FAIL, runs/signoff.csv).
 
 | target (the specification's) | limit | measured | run, database |
 |---|---|---|---|
 | throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | r09 sign-off run (bench) |
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
-| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.2 ps (func_hi, SS) | r09 (signoff slack) |
-| hold at SS, TT and FF | 0 ps | functional modes +5.6 ps at FF; scan_shift -3.6 ps at FF on one scan input | r09 (signoff slack, pending) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 364.0 and 363.9 ps, 0.3 ps apart | r09, scripts/clock_tree_report.tcl (pending) |
-| clk_fab insertion | at most 350 ps | 334.2 ps | r09, scripts/clock_tree_report.tcl |
-| skew per tree, every sink | at most 80 ps | core 57.5, clk_fab 32.4, clk_apb 20.2 ps | r09, scripts/clock_tree_report.tcl |
-| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner | r09 (signoff clocks, run alone) |
+| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +0.1 ps (func_hi, SS); func_lo +164.5, scan_shift +206.7 ps at SS | r11 (signoff slack) |
+| hold at SS, TT and FF | 0 ps | worst +0.7 ps at FF in every mode (SRAM data inputs) | r11 (signoff slack) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart | r11, scripts/clock_tree_report.tcl (pending) |
+| clk_fab insertion | at most 350 ps | 337.5 ps | r11, scripts/clock_tree_report.tcl |
+| skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r11, scripts/clock_tree_report.tcl |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner | r11 (signoff clocks) |
 | power, func_hi workload at TT | no limit | 142 mW total, as in r08 (1.42e-01 W in the IR analysis) | r09 (signoff power) |
-| slew, capacitance, port buffers | pass | port buffers and capacitance pass; 69 pins over 320 ps at SS (worst 337.8 ps), 60 at TT, 86 at FF | r09 (signoff electrical, pending) |
-| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r09 (signoff ir) |
-| routing, LVS, parasitics | pass | pass | r09 (signoff routing run alone, lvs, parasitics) |
+| slew, capacitance, port buffers | pass | port buffers and capacitance pass; 2 pins over 320 ps at SS (331.6 ps, one net), none at TT or FF | r11 (signoff electrical, pending) |
+| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r11 (signoff ir) |
+| routing, LVS, parasitics | pass | pass | r11 (signoff routing, lvs, parasitics) |
 | DRC | no class beyond a stock block's | pass (145 of the die's 725 windows; 103,779 markers in 18 classes that stock blocks break too, not judged) | r09 (signoff drc) |
 | clock-domain crossings | every crossing listed | pass | r09 (signoff crossings) |
 | starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, core 285.66 x 238.14 um, die 289.98 x 242.46 um | r07 to r09, frozen outline |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r09 |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r11 |
 | size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 synthesized | r08 synthesis of 12341d6, used by r09 |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.6 ps (SS), 446.7 ps (FF); mode bench on the final netlist passes | r09 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end | r09, scripts/scan_shift_sim.py |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.7 ps (SS), 446.75 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes | r11 (tests/switch, pending: switch_routed) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end | r11, scripts/scan_shift_sim.py |
 | no unknown control output after reset | none | pass | r09, scripts/reset_xcheck.py |
-| SLVT share, utilization, outline | SLVT at most 35% | pass | r09, scripts/cell_mix.py |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass; 29 of 30 and 19 of 20, the two survivors proved equivalent | r09 sign-off run (coverage, mutants) |
+| SLVT share, utilization, outline | SLVT at most 35% | pass | r11, scripts/cell_mix.py |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass; 29 of 30 and 19 of 20, the two survivors proved equivalent under port conditions that the bench checks (open items) | r09 sign-off run (coverage, mutants) |
 | equivalence, final against synthesized | proved | proved | r09 (signoff equiv) |
 
 The hand-off views (`make views`) build from r09's ECO database with no failure: the plain SDC
@@ -67,25 +67,31 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
 
 ## Open items
 
-- The core tree misses its insertion limit: 364.0 ps (func_hi) and 363.9 ps (func_lo) against
-  350 ps in r09, after 394.3 ps in r07 and 450.1 ps in r08. Skew now passes (57.5 ps). The
-  far regions lie about 330 um from the clock pins, and their branch paths and region trees
-  alone reach about 350 ps. Clock nets on M6 and M7 (in the flow from 2306d5a) read 7 ps less
-  for the core and 19 ps less for clk_fab at global route (r10) and have not been routed.
-  Lining up the regions' late ends instead of their middles would take about 12 ps more.
-- Hold misses by 3.6 ps at FF in scan_shift on one scan input. 69 pins exceed the 320 ps
-  transition limit at SS (worst 337.8 ps, against 458 ps in r08). Both need repair on the
-  routed database with the touched nets routed again. flow/eco_route.tcl does that
-  (`make eco-route`); its first trial on r08 stopped in detailed routing on a pin without
-  access point (DRT-1231), and the retry it now makes has not run, so it is not part of
-  `make signoff`.
-- At the switch output every clk_disp low phase is 437.6 ps at SS and 446.7 ps at FF against
-  the 454.5 ps of the requirements, with or without a switch, because the OR3 falls slower
-  than it rises (design review, finding 24). The specification leaves the cells' duty
-  distortion to the pulse-width slack, which passes at every flop. No fix is chosen yet.
+- The core tree misses its insertion limit: 362.9 ps (func_hi) and 362.3 ps (func_lo) against
+  350 ps in r11, after 394.3 ps (r07), 450.1 ps (r08) and 364.0 ps (r09). Skew passes (71.3
+  ps). Clock nets on M6 and M7 and regions lined up by their latest sinks gave 18.7 ps at
+  global route but only 1.1 ps once routed, because the global-route estimate of M6 and M7 is
+  close to their extraction. The latest sink's branch runs past its region to the north-west
+  sub-hub, and the feed comes back (76 ps of sub-hub and feed).
+- Two pins on one net exceed the 320 ps transition limit at SS (331.6 ps; r09 had 69 pins).
+  The net is a 47 um wire from an x1 scan flop that the global-route estimate put well under
+  the limit. Repair on the routed database needs the touched nets routed again.
+  flow/eco_route.tcl does that (`make eco-route`); its first trial on r08 stopped in detailed
+  routing on a pin without access point (DRT-1231), and the retry it now makes has not run,
+  so it is not part of `make signoff`.
+- Setup passes by 0.1 ps and hold by 0.7 ps in r11 (ECO database), so small changes of the
+  tree move them. The r11 tree stage read -63.1 ps of setup after the fanout limit's new
+  buffers (BUFx4 RVT drivers with up to 64 loads); global routing and the ECO recovered it.
+- The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
+  and 446.75 ps at FF against 454.5 ps. The test's source runs at exactly 454.5 ps a phase, so
+  it passes only with a mux whose rise and fall delays are equal at every corner. The OR3 gives
+  15.0 of the 17.0 ps at SS. Balanced chains of kit cells still miss by 0.2 to 2.7 ps at some
+  corner and add 7 to 17 ps of core insertion (runs/switch_duty.rst), so no cell is changed.
+  The flops' pulse-width checks pass in sign-off.
 - A full `signoff run` at `-j 8` was killed out of memory on r08 and again on r09 (47 GB
-  machine). scripts/signoff.sh now runs it at `-j 4`, which has not yet run in full. Every
-  group has run on r09, but in three separate runs, so there is no verdict.
+  machine). scripts/signoff.sh now runs it at `-j 4`, which has not yet run in full. On r11 the
+  groups ran in two parts beside each other (at most 2.4 GB in one process for r09's last
+  eight groups), and 13 groups have not run on r11 (see Status).
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
@@ -99,9 +105,11 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
   corrected conditions.
 - The Liberty models are optimistic at the ports (write_timing_model sets the derates aside
   and keeps one delay per arc); the top owner times the boundary flat.
-- Release 1.0 is not declared: no SIGNOFF PASS, and no `make signoff` from a clean checkout has
-  run.
-- CI took 23.3 minutes (1,399 s) on a clean clone of 8073848 (aim 20).
+- Release 1.0 is not declared: no SIGNOFF PASS. `make signoff` from a clean clone (r11) ran to
+  global routing, which stopped on congestion; the run continued with the fix but without its
+  full sign-off run.
+- The hand-off views were last built from r09's database and have not been built from r11.
+- CI took 23.6 minutes (1,414 s) on a clean clone of 8a9aeb5 (aim 20).
 
 ## Layout of the repository
 
