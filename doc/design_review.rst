@@ -380,3 +380,14 @@ wire at SS. The figures in the status column are measured.
      - sign-off clocks and slack at FF
      - r09: functional hold at FF +5.6 ps; core arrivals at FF 179.9 to 255.3 ps (earliest
        early to latest late, with OCV), 57.5 ps of skew at SS
+   * - 31
+     - A sub-hub at its group's sink-weighted centre can lie beyond a region that the branch
+       passes on its way, so that region's clock runs out to the hub and comes back.
+     - high
+     - Open. A hub at the corner of the group nearest the root (r12, global route only) cut
+       region 10 by 27 ps but added a buffer stage and three long feeds in the south-west
+       (+39 ps). Each group's hub is to be chosen by timing its candidates; a simple cost on
+       buffer stages and length did not rank them as global routing did.
+     - scripts/clock_tree_report.tcl routed; flow log FLW-0768 after global route
+     - r11: 76 ps of sub-hub and feed on the latest core sink (362.9 ps); r12: global-route
+       target 373.9 ps against 361.1 ps

@@ -191,7 +191,76 @@ Later in both runs::
     PASS  ir           2 of 2 items passed, 1422 s     (1.55% on VSS, 1.29% on VDD)
     PASS  routing      6 of 6 items passed, 1799 s
 
-Not run on r11: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc,
-constrained and exceptions, and the hand-off views. The drc group had not reported when this
-record was written.
+    PASS  drc          3 of 3 items passed, 3699 s
+          note: the deck ran on 145 of the die's 725 windows; --seed draws others
+          note: 104323 markers lie in 19 rules that stock blocks break too, and are not judged
+    figures: ... cell_area_um2=13246 wire_length_um=8.2478e+05 power_mw=141.98
 
+The timing part took 37 minutes (2.4 GB at most in one process), the layout part 62 minutes
+(11.9 GB). r09's drc run had 103,779 such markers in 18 rules.
+
+Not run on r11: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc,
+constrained, exceptions, goals, faults and record, and the hand-off views.
+
+
+r12: sub-hubs at the corner nearest the root, to global route
+--------------------------------------------------------------
+
+To remove the overshoot, each sub-hub was placed at the corner of its group's taps nearest the
+root (x and y of the root, each clamped to the span of the group's taps), so that the branch
+and each feed together take a shortest Manhattan path from the root to every tap. The tree
+stage and global routing ran from r11's placement with the hooks of a6a58e8 and that one change
+in the sub-hub position (not committed), at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, core
+     - r11
+     - r12
+   * - target latest sink (the lowest that every region reaches)
+     - 361.1 ps (region 10)
+     - 373.9 ps (region 7)
+   * - region 10, latest sink less its delay buffers
+     - 361.1 ps
+     - 334.5 ps
+   * - region 7, latest sink less its delay buffers
+     - 334.8 ps
+     - 373.9 ps
+
+Region 10 gained 27 ps, as planned, but region 7 in the south-west lost 39 ps and set a worse
+target. Its path in r12 and r11 (flow log, FLW-0771)::
+
+    r12  core_clock_branch_2_repeater: 101.5 um through (145.8, 4.1) (145.8, 58.7) (98.8, 58.7)
+    r12  core_clock_tap_7_feed: 109.9 um through (98.7, 58.5) (98.7, 114.9) (45.2, 114.9)
+    r11  core_clock_branch_2_repeater: 169.9 um through (145.8, 4.1) (145.8, 97.7) (69.4, 97.7)
+    r11  core_clock_tap_7_feed: 41.5 um through (69.4, 97.6) (69.4, 114.9) (45.2, 114.9)
+
+The length is the same (211 um), but each segment longer than 100 um gets a repeater (evenly
+spaced), so r12's branch and feed get one each where r11's 41.5 um feed got none: one more
+buffer stage on that path. The hub at the corner also drives three feeds of up to 110 um
+instead of three short ones. A choice by the longest path alone (the same trial
+with that cost) picked the same hub for this group and was stopped at the tree stage.
+
+The hub position therefore has to be chosen on delay, not length. Per group, the global-route
+floors (latest sink less its delay buffers) were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - r11, hub at the centre
+     - r12, hub at the corner
+   * - north-west (regions 4, 10, 15)
+     - 361.1 ps
+     - 341.9 ps
+   * - south-west (regions 3, 7, 9)
+     - 339.3 ps
+     - 373.9 ps
+
+The corner served the north-west group and the centre the south-west one. With r12's floors
+elsewhere, that choice would put the target at 341.9 ps at global route, which r11 showed to
+be within about 1 ps of the routed figure. A simple cost (25 ps a buffer stage, 0.35 ps a
+micron, 0.05 ps a micron of feed on the hub) ranked the centre first for both groups, so it
+does not predict this; region 15, 14 um from its hub in r11, still ended at 358.3 ps. The next
+run is to decide each group's hub on the tree stage's own timing of the candidates.

@@ -125,6 +125,16 @@ parasitics before the tree and no repair after placement.
      - 0 (76 before a6a58e8)
      - 0 router violations
      - 39,711 design area (58%) at detailed route
+   * - `r12 <r11_latest_sinks.rst>`_
+     - r11's placement, hooks of a6a58e8, sub-hubs at the group corner nearest the root (not
+       committed)
+     - global route, stopped in the repair after the balance
+     - -60.9 after the tree stage
+     - -0.94 after the tree stage
+     - -103.9 after the tree stage
+     - 0
+     - not reached
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains).

@@ -30,8 +30,9 @@ routing,drc,lvs,placement,grid,structure,antenna,macros,size,ir,power -j 3`), no
 so there is no verdict. On r11 every one of those groups passes except electrical (two pins
 over the slew limit, pending) and slack, whose only failure is the pending row of r09's hold
 miss, which r11 no longer has (the row is removed). The groups lock, design, bench, coverage,
-mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions and the views have not
-run on r11; their figures below are r09's, whose synthesis and RTL r11 shares. The last complete
+mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions, goals, faults and record
+and the views have not run on r11; their figures below are r09's, whose synthesis and RTL r11
+shares (goals, faults and record have not run since r07). The last complete
 `signoff run` is r07's (SIGNOFF FAIL, runs/signoff.csv).
 
 | target (the specification's) | limit | measured | run, database |
@@ -44,11 +45,11 @@ run on r11; their figures below are r09's, whose synthesis and RTL r11 shares. T
 | clk_fab insertion | at most 350 ps | 337.5 ps | r11, scripts/clock_tree_report.tcl |
 | skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r11, scripts/clock_tree_report.tcl |
 | clocks: built tree, clock slew, port registers | pass | pass in every mode and corner | r11 (signoff clocks) |
-| power, func_hi workload at TT | no limit | 142 mW total, as in r08 (1.42e-01 W in the IR analysis) | r09 (signoff power) |
+| power, func_hi workload at TT | no limit | 142.0 mW total | r11 (signoff power) |
 | slew, capacitance, port buffers | pass | port buffers and capacitance pass; 2 pins over 320 ps at SS (331.6 ps, one net), none at TT or FF | r11 (signoff electrical, pending) |
 | static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r11 (signoff ir) |
 | routing, LVS, parasitics | pass | pass | r11 (signoff routing, lvs, parasitics) |
-| DRC | no class beyond a stock block's | pass (145 of the die's 725 windows; 103,779 markers in 18 classes that stock blocks break too, not judged) | r09 (signoff drc) |
+| DRC | no class beyond a stock block's | pass (145 of the die's 725 windows; 104,323 markers in 19 classes that stock blocks break too, not judged) | r11 (signoff drc) |
 | clock-domain crossings | every crossing listed | pass | r09 (signoff crossings) |
 | starting utilization, outline | 54%, 1.2:1, long sides north and south | 53.99%, core 285.66 x 238.14 um, die 289.98 x 242.46 um | r07 to r09, frozen outline |
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r11 |
@@ -72,7 +73,12 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
   ps). Clock nets on M6 and M7 and regions lined up by their latest sinks gave 18.7 ps at
   global route but only 1.1 ps once routed, because the global-route estimate of M6 and M7 is
   close to their extraction. The latest sink's branch runs past its region to the north-west
-  sub-hub, and the feed comes back (76 ps of sub-hub and feed).
+  sub-hub, and the feed comes back (76 ps of sub-hub and feed). A trial with each sub-hub at
+  the corner of its group nearest the root (r12, global route only, not in the flow) cut that
+  region by 27 ps but made a south-west region 39 ps later (one more repeater stage and a
+  heavier hub), 373.9 ps in all at global route. The corner for the north-west group and the
+  centre for the south-west one would give 341.9 ps at global route; the hub is next to be
+  chosen per group by timing its candidates (design review, finding 31).
 - Two pins on one net exceed the 320 ps transition limit at SS (331.6 ps; r09 had 69 pins).
   The net is a 47 um wire from an x1 scan flop that the global-route estimate put well under
   the limit. Repair on the routed database needs the touched nets routed again.
@@ -90,8 +96,9 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
   The flops' pulse-width checks pass in sign-off.
 - A full `signoff run` at `-j 8` was killed out of memory on r08 and again on r09 (47 GB
   machine). scripts/signoff.sh now runs it at `-j 4`, which has not yet run in full. On r11 the
-  groups ran in two parts beside each other (at most 2.4 GB in one process for r09's last
-  eight groups), and 13 groups have not run on r11 (see Status).
+  groups ran in two parts beside each other (37 minutes and 2.4 GB at most in one process for
+  the timing part, 62 minutes and 11.9 GB for the layout part), and 15 groups have not run on
+  r11 (see Status).
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
