@@ -80,8 +80,8 @@ flat timing (doc/integration.rst). Release 1.0 is not declared.
   centre for the south-west one would give 341.9 ps at global route; the hub is next to be
   chosen per group by timing its candidates (design review, finding 31).
 - Two pins on one net exceed the 320 ps transition limit at SS (331.6 ps; r09 had 69 pins).
-  The net is a 47 um wire from an x1 scan flop that the global-route estimate put well under
-  the limit. Repair on the routed database needs the touched nets routed again.
+  The net is a 47 um wire from an x1 scan flop that the global-route estimate put under the
+  192 ps that the last repair allowed. Repair on the routed database needs the touched nets routed again.
   flow/eco_route.tcl does that (`make eco-route`); its first trial on r08 stopped in detailed
   routing on a pin without access point (DRT-1231), and the retry it now makes has not run,
   so it is not part of `make signoff`.
