@@ -110,7 +110,86 @@ proc swap_round {check guard} {
   return [list [llength $paths] [llength $chosen]]
 }
 
-set swaps [dict create setup 0 hold 0]
+# Transition: a load pin over the Liberty's limit (320 ps in every ASAP7 library) gets its net's
+# driver swapped to a faster threshold voltage, which keeps the footprint and drives harder. The
+# repair after global routing works on an estimate: r11's one such net, a 47 um wire from the QN
+# of an x1 scan flop, was under the 192 ps that it allowed there and came out at 331.6 ps routed
+# at SS (294.7 ps with the flop in SLVT). A driver whose output has less than the hold guard of
+# min slack is left, and so is a driver that has no faster variant.
+proc slew_round {limit guard} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set pins 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm [net_loads $net] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        incr pins
+        if {[$driver getInst] ni $drivers} {
+          lappend drivers [$driver getInst]
+        }
+      }
+    }
+  }
+  set chosen {}
+  foreach inst $drivers {
+    set faster [swapped_master [$inst getMaster] faster]
+    set slack [get_property [sta::find_pin "[$inst getName]/[[[$inst getMaster] findMTerm [output_term $inst]] getName]"] slack_min]
+    if {$faster eq "NULL" || ($slack ne "" && $slack < $guard)} {
+      utl::info FLW 748 "ECO slew: [$inst getName] ([[$inst getMaster] getName]) left, hold slack $slack ps"
+      continue
+    }
+    $inst swapMaster $faster
+    lappend chosen $inst
+  }
+  utl::info FLW 749 "ECO slew: $pins pins over $limit ps, [llength $drivers] drivers, [llength $chosen] swapped faster"
+  return [list $pins [llength $chosen]]
+}
+
+# The name of an instance's first output terminal.
+proc output_term {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  utl::error FLW 750 "[$inst getName] has no output"
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set swaps [dict create slew 0 setup 0 hold 0]
+proc slew_rounds {} {
+  set swapped 0
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [slew_round 320.0 40] pins count
+    incr swapped $count
+    if {!$pins || !$count} {
+      break
+    }
+  }
+  return $swapped
+}
+dict incr swaps slew [slew_rounds]
 foreach {check guard} {setup 20 hold 40} {
   for {set round 1} {$round <= 8} {incr round} {
     lassign [swap_round $check $guard] failing count
@@ -120,7 +199,9 @@ foreach {check guard} {setup 20 hold 40} {
     }
   }
 }
-utl::info FLW 747 "ECO: [dict get $swaps setup] swaps for setup, [dict get $swaps hold] for hold"
+# Hold swaps make cells slower, and so can raise a transition again.
+dict incr swaps slew [slew_rounds]
+utl::info FLW 747 "ECO: [dict get $swaps slew] swaps for transition, [dict get $swaps setup] for setup, [dict get $swaps hold] for hold"
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -143,6 +224,7 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
