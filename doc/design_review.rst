@@ -391,3 +391,87 @@ wire at SS. The figures in the status column are measured.
      - scripts/clock_tree_report.tcl routed; flow log FLW-0768 after global route
      - r11: 76 ps of sub-hub and feed on the latest core sink (362.9 ps); r12: global-route
        target 373.9 ps against 361.1 ps
+
+Sub-hub choice by timing
+========================
+
+The sub-hub choice of the clock section (finding 31) was checked against the requirements and
+the changed section alone, by reading the tree hooks and the logs of r11 and r12, before its
+trial run. Findings 32 to 39 came from that reading; the status column gives what was changed
+and what a run has shown. The choice is a trial (runs r14 and r15) that the release flow leaves
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - 32
+     - A candidate moved off the macros can still lie on one. Where two banks abut, the single
+       pass of the tree hook's free-point search pushes a point out of one bank into the
+       other's halo, and a row flush with the core's edge takes it back. r12's corner hub for
+       the south-west group landed inside a luma bank, and its branch then took the fallback
+       path over the banks.
+     - high
+     - Each candidate goes to the nearest point that lies inside the core and clear of every
+       macro by 4.5 um, more than the branch paths' margin, so that a free path exists.
+     - FLW-0776 positions against the macro boxes; FLW-0771 path lengths
+     - Changed before the trial
+   * - 33
+     - A margin of 2 ps between candidates lies far below the placement estimate's error,
+       which r11's regions show at -4 to +30 ps against global routing.
+     - medium
+     - A candidate must beat the present place by more than 5 ps, and only groups that set
+       the tree's latest sink are moved (finding 36). The balance after global routing
+       measures the result with the router's parasitics.
+     - FLW-0777 against FLW-0768 after global routing
+     - Changed before the trial
+   * - 34
+     - The present place was timed on its legalized top, the others on rebuilt, unlegalized
+       tops, and the chosen top was not timed again once legalized.
+     - low
+     - Every candidate is rebuilt and timed alike, and every hub is timed again after
+       legalization (FLW-0776, "legalized").
+     - FLW-0776
+     - Changed before the trial
+   * - 35
+     - The latest-sink query returned nothing for a hub with no timed sink, and that
+       candidate then won.
+     - low
+     - A sink without an arrival, or a hub without sinks, stops the stage (FLW-0779).
+     - the stage's log
+     - Changed before the trial
+   * - 36
+     - Moving every group's hub earlier gains nothing where the group is under the tree's
+       latest sink, and only adds delay buffers, whose cell delay shrinks faster than wire
+       delay at FF (skew and hold at FF).
+     - medium
+     - Groups are timed from the latest down, and a group whose present top is under the
+       target that the chosen hubs set keeps its hub.
+     - FLW-0763 delay buffers; sign-off skew and hold at FF
+     - Changed before the trial
+   * - 37
+     - The choice estimates clock wires on M6 while the tree-stage balance keeps M5.
+     - low
+     - The clock section names the layer of each step.
+     - the clock section
+     - Changed
+   * - 38
+     - Run time: every candidate costs a full placement estimate and a clock-arrival update
+       (about one minute), which tripled the tree stage when all groups were timed.
+     - low
+     - Only groups above the target are timed.
+     - the stage's elapsed time
+     - Open until the trial
+   * - 39
+     - The choice jumps: a slightly different placement can pick another hub for a group and
+       move the insertion by 20 to 35 ps. At a fixed thread count the flow repeats.
+     - low
+     - None beyond the fixed thread count; each run's choice is in its log.
+     - FLW-0777 in each run
+     - Open

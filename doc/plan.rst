@@ -949,6 +949,20 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   clk_fab. Each group gets a sub-hub (BUFx16f, SLVT) at the sink-weighted centre of its
   regions, and each sub-hub a branch buffer of its own beside the root, so that no region's
   clock goes up to a central hub and back down.
+* Sub-hub choice, a trial that the release flow leaves off (``CLOCK_HUB_CHOICE=1`` turns it
+  on; runs r14 and r15). Once the tree builder has built the regions' trees, each group's
+  sub-hub is chosen by timing: the group's top (branch repeaters, sub-hub, feeds) is built again with the
+  sub-hub at each candidate, and the candidate whose latest sink arrives earliest on the
+  placement estimate, with clock wires on M6, stays; the first place stays unless another is
+  more than 5 ps earlier. The candidates are the first place, the corner of the group's
+  region taps nearest the root, and each region tap, each moved to the nearest point clear
+  of the macros by 4.5 um. The groups share no cell below the root buffer, so each is chosen
+  alone. The groups are timed from the latest down, and a group whose present top already
+  arrives before the latest sink that the chosen hubs give keeps its hub, since an earlier
+  hub there would only take more delay buffers. A hub at the centre can lie
+  beyond a region that its branch passes, whose clock then runs out to the hub and back (r11:
+  76 ps of the latest core sink); a hub at the corner can add a repeater stage and long feeds
+  (r12); a cost on stages and length ranked the two wrongly, so the choice is timed.
 * Branch paths. Each branch, and each feed from a sub-hub to a region, runs along the
   shortest L or Z path that crosses no macro or its 4 um margin, with a repeater
   (BUFx16f, SLVT) every 100 um along it. A wire over a macro row leaves the router free to
@@ -973,7 +987,8 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   middles instead left the widest regions (up to 56 ps of window) 10 to 28 ps past the
   target (r10). Setup, hold and slew are then repaired again, the slew with 40% in hand.
 * Clock nets are routed on M6 and M7 only, which carry about 40% less resistance per micron
-  than M4 and M5. The placement estimate of the tree stage still takes M5. The clock nets keep
+  than M4 and M5. The sub-hub choice trial estimates clock wires on M6; the tree-stage
+  balance and its repairs take M5. The clock nets keep
   the default width and spacing: the double spacing that the tree builder gives its root nets
   stalled global routing on M6 and M7 in the central channel (r11).
 * clk_apb (632 sinks in the west) is small and is left to the tree builder.
@@ -1027,8 +1042,9 @@ up with them.
 * Skew is at most 80 ps among all sinks of each tree (core, fab and apb), in every mode,
   with the SRAM clock pins counted.
 * Clock slew at the registers' clock pins is at most 60 ps at the typical corner.
-* The clock cells (ICG, OR and buffers) are SLVT by name, while the flops stay RVT or LVT.
-  Clock wires are estimated on M5 at placement.
+* The clock cells (ICG, OR and buffers) are SLVT by name, while the flops stay RVT or LVT. The
+  ECO on the routed database may swap a flop to SLVT where its output wire exceeds the
+  transition limit (one scan flop in r13).
 * The project's clock-tree script (``scripts/clock_tree_report.tcl``) measures insertion and
   skew per tree and mode, at the tree stage and on every sign-off run.
 

@@ -487,12 +487,11 @@ proc balance_taps {tree master step_guess} {
 # The tree stage balances the regions on the placement estimate with every clock wire on M5. The
 # router's detours and layers change that: r08's east-channel regions, early on the estimate and
 # given seven delay buffers each, ended 90 ps late once routed. After global routing the regions
-# are measured again with global-route parasitics, and delay buffers are added ahead of early taps
-# or taken out ahead of late ones. The regions are lined up by their latest sinks, not by their
-# window middles: the common target is the lowest latest arrival that every region can reach by
-# taking out its own delay buffers, and no region is left later than it. Lining up the middles put
-# the widest regions' late ends 10 to 28 ps past the target (r10: 373.3 ps at the latest sink,
-# against 360.6 ps for the latest region end that no delay buffer can move).
+# are measured again with global-route parasitics, with the tree stage's delay buffers taken out,
+# and early regions get delay buffers again until their latest sinks line up with the latest
+# region's. Lining up the window middles instead put the widest regions' late ends 10 to 28 ps
+# past the target (r10: 373.3 ps at the latest sink, against 360.6 ps for the latest region end
+# that no delay buffer can move).
 proc region_taps {tree} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -519,6 +518,9 @@ proc tap_delays {tap} {
   return $delays
 }
 
+# The balance of the release flow: the floor of each region is its latest sink less its delay
+# buffers at the tree stage's step, and buffers are added ahead of early taps or taken out ahead of
+# late ones. Used unless CLOCK_HUB_CHOICE is set (see HUB CHOICE BY TIMING).
 proc rebalance_taps {tree master step} {
   set taps [region_taps $tree]
   if {![llength $taps]} {
@@ -567,4 +569,425 @@ proc rebalance_taps {tree master step} {
     }
   }
   utl::info FLW 769 "$tree after global route: $added delay buffers added, $removed removed"
+}
+
+# All delay buffers ahead of a tree's taps are taken out after global routing, so that each
+# region's latest sink is its floor as routed. Estimating the floor instead as the latest sink
+# less the delay buffers' own delays read up to 10 ps early: without its delay buffers a feed
+# drives the region's BUFx16f directly, which is slower (r15).
+proc strip_tap_delays {tree} {
+  set removed 0
+  foreach tap [region_taps $tree] {
+    foreach delay [tap_delays $tap] {
+      remove_clock_buffer $delay
+      incr removed
+    }
+  }
+  utl::info FLW 769 "$tree after global route: $removed delay buffers taken out"
+}
+
+# Delay buffers ahead of the regions that arrive before the latest one, in two passes: the first
+# with the tree stage's step, the second with the step that the first one gave as routed. Added
+# buffers stop short of the target, so that no region passes the latest.
+proc balance_routed {tree master pass} {
+  set taps [region_taps $tree]
+  if {![llength $taps]} {
+    utl::error FLW 772 "no region taps of the $tree tree"
+  }
+  set lates {}
+  foreach tap $taps {
+    set late [lindex [tap_window $tap] 1]
+    if {$late eq "-Inf"} {
+      utl::error FLW 779 "no clock arrival below [$tap getName]"
+    }
+    lappend lates $late
+  }
+  if {$pass == 1} {
+    set ::balance_target($tree) [tcl::mathfunc::max {*}$lates]
+    set step 14.0
+  } else {
+    set gains {}
+    foreach tap $taps late $lates {
+      set entry [lsearch -inline -index 0 $::balance_added($tree) [$tap getName]]
+      if {$entry ne ""} {
+        lassign $entry name before count
+        lappend gains [expr {($late - $before) / $count}]
+      }
+    }
+    if {![llength $gains]} {
+      return 0
+    }
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  set target $::balance_target($tree)
+  utl::info FLW 773 [format "%s after global route, pass %d: latest sink %.1f ps, %.1f ps a delay buffer" \
+    $tree $pass $target $step]
+  set ::balance_added($tree) {}
+  set added 0
+  foreach tap $taps late $lates {
+    set count [expr {int(floor(($target - $late) / $step + 0.1))}]
+    utl::info FLW 768 [format "%s %s pass %d: latest sink %.1f ps, %+d" $tree [$tap getName] $pass \
+      $late [expr {max(0, $count)}]]
+    if {$count < 1} {
+      continue
+    }
+    lassign [$tap getLocation] x y
+    set first [llength [tap_delays $tap]]
+    for {set index 0} {$index < $count} {incr index} {
+      clock_buffer_ahead [$tap getName]_delay_${pass}_[expr {$first + $index}] $master \
+        [list [$tap findITerm A]] [microns $x] [microns $y]
+    }
+    lappend ::balance_added($tree) [list [$tap getName] $late $count]
+    incr added $count
+  }
+  utl::info FLW 769 "$tree after global route, pass $pass: $added delay buffers added"
+  return $added
+}
+
+# HUB CHOICE BY TIMING
+# Where a group's sub-hub stands decides how far its branch runs and how far the feeds come back.
+# At the sink-weighted centre, r11's north-west branch ran 88 um past its latest region and the
+# feed came back 45 um (76 ps of the latest core sink's 362.9 ps). At the corner of the taps
+# nearest the root, r12's north-west group ended 19 ps earlier and its south-west group 35 ps
+# later (one more repeater stage and a heavier hub), and a cost in stages and microns ranked the
+# two wrongly. So the hub is chosen by timing once the regions' trees are built, and only where
+# it sets the tree's latest sink: an earlier hub elsewhere would only take more delay buffers.
+# The groups share no cell below the root, so each is timed alone.
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [net_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The branch buffer beside the root that drives a hub, through its repeaters.
+proc hub_branch {tree hub} {
+  set iterm [$hub findITerm A]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 775 "no branch buffer above [$hub getName]"
+    }
+    set inst [$driver getInst]
+    if {[regexp "^${tree}_clock_branch_\\d+\$" [$inst getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# The regions' first buffers below a hub, through its feeds.
+proc hub_regions {hub} {
+  set regions {}
+  set nets [list [[$hub findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[string match *_feed_* [$inst getName]] || [string match *_delay_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend regions $inst
+      }
+    }
+  }
+  return $regions
+}
+
+# Rebuilds a group's top with its hub at (x, y): the repeaters of the branch and of the feeds are
+# taken out and placed again along their new paths, every 100 um, as build_tree_top does.
+proc build_group_top {tree hub x y} {
+  set master BUFx16f_ASAP7_75t_SL
+  set branch [hub_branch $tree $hub]
+  while {[set driver [[[[$hub findITerm A] getNet] getFirstOutput] getInst]] ne $branch} {
+    remove_clock_buffer $driver
+  }
+  set stripped 1
+  while {$stripped} {
+    set stripped 0
+    foreach load [net_loads [[$hub findITerm Y] getNet]] {
+      if {[string match *_feed_* [[$load getInst] getName]]} {
+        remove_clock_buffer [$load getInst]
+        set stripped 1
+        break
+      }
+    }
+  }
+  $hub setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $hub setPlacementStatus PLACED
+  lassign [$branch getLocation] branch_x branch_y
+  repeat_wire [$branch getName]_repeater $master [list [microns $branch_x] [microns $branch_y]] \
+    [$hub findITerm A] 100.0
+  foreach load [net_loads [[$hub findITerm Y] getNet]] {
+    set name [[$load getInst] getName]
+    regexp {^clkbuf_0_(.*?)_out(_delay_.*)?$} $name -> name
+    repeat_wire ${name}_feed $master [list $x $y] $load 100.0
+  }
+}
+
+# The nearest point to (x, y) that lies inside the core and clear of every macro by the branch
+# paths' margin. free_point alone can push a point from one bank into the next where two banks
+# abut, or back into a macro row at the core's edge.
+proc open_point {x y} {
+  set margin 4.5
+  set boxes [macro_boxes $margin]
+  set core [[ord::get_db_block] getCoreArea]
+  set lx [expr {[microns [$core xMin]] + 1.0}]
+  set ly [expr {[microns [$core yMin]] + 1.0}]
+  set ux [expr {[microns [$core xMax]] - 3.0}]
+  set uy [expr {[microns [$core yMax]] - 1.0}]
+  for {set reach 0.0} {$reach <= 80.0} {set reach [expr {$reach + 1.0}]} {
+    set found ""
+    for {set step 0.0} {$step <= $reach} {set step [expr {$step + 1.0}]} {
+      set rest [expr {$reach - $step}]
+      foreach {dx dy} [list $step $rest -$step $rest $step -$rest -$step -$rest] {
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        if {$px < $lx || $px > $ux || $py < $ly || $py > $uy} {
+          continue
+        }
+        if {![segment_blocked $px $py $px $py $boxes]} {
+          set found [list $px $py]
+          break
+        }
+      }
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  utl::error FLW 778 [format "no open point within 80 um of (%.1f, %.1f) um" $x $y]
+}
+
+# The latest clock arrival at the registers and macros below each hub, on one placement estimate.
+proc hub_latest {hubs} {
+  estimate_parasitics -placement
+  set result {}
+  foreach hub $hubs {
+    set late -Inf
+    set count 0
+    foreach load [loads_through_buffers [[$hub findITerm Y] getNet]] {
+      set iterm [lindex $load 0]
+      if {![register_clock $iterm]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+      if {$arrival eq ""} {
+        utl::error FLW 779 "no clock arrival at $name"
+      }
+      set late [expr {max($late, $arrival)}]
+      incr count
+    }
+    if {!$count} {
+      utl::error FLW 779 "no register below [$hub getName]"
+    }
+    lappend result $late $count
+  }
+  return $result
+}
+
+proc tree_hubs {tree} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${tree}_clock_subhub_\\d+\$" [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
+
+proc report_hubs {tree label} {
+  set hubs [tree_hubs $tree]
+  foreach hub $hubs {late count} [hub_latest $hubs] {
+    lassign [$hub getLocation] x y
+    utl::info FLW 776 [format "%s %s at (%.1f, %.1f) um: latest sink %.1f ps, %d sinks" \
+      [$hub getName] $label [microns $x] [microns $y] $late $count]
+  }
+}
+
+# Every group's present top is timed first. Starting from the latest, a group's candidates are the
+# present place, the corner of its regions nearest the root and each region, each moved to an open
+# point. The earliest stays if it beats the present place by more than 5 ps, and the target is then
+# the latest sink that the chosen hubs give. Groups whose present top is already under the target
+# keep it.
+proc choose_hubs {tree} {
+  set hubs [tree_hubs $tree]
+  set root [[[hub_branch $tree [lindex $hubs 0]] findITerm A] getNet]
+  lassign [iterm_centre [$root getFirstOutput]] root_x root_y
+  set root_x [microns $root_x]
+  set root_y [microns $root_y]
+
+  set order {}
+  foreach hub $hubs {late count} [hub_latest $hubs] {
+    utl::info FLW 776 [format "%s as built: latest sink %.1f ps, %d sinks" [$hub getName] $late $count]
+    lappend order [list $hub $late]
+  }
+  set target -Inf
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry hub present_late
+    if {$present_late <= $target} {
+      break
+    }
+    lassign [$hub getLocation] x y
+    set present [list [microns $x] [microns $y]]
+    set xs {}
+    set ys {}
+    foreach region [hub_regions $hub] {
+      lassign [iterm_centre [$region findITerm A]] x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+    set candidates [list $present \
+      [list [expr {min(max($root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+        [expr {min(max($root_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]]
+    foreach x $xs y $ys {
+      lappend candidates [list $x $y]
+    }
+    set points {}
+    foreach candidate $candidates {
+      set point [open_point {*}$candidate]
+      set near 0
+      foreach other $points {
+        if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) < 5.0} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend points $point
+      }
+    }
+    set lates {}
+    foreach point $points {
+      build_group_top $tree $hub {*}$point
+      lassign [hub_latest [list $hub]] late count
+      utl::info FLW 776 [format "%s at (%.1f, %.1f) um: latest sink %.1f ps, %d sinks" \
+        [$hub getName] {*}$point $late $count]
+      lappend lates $late
+    }
+    set best 0
+    for {set index 1} {$index < [llength $lates]} {incr index} {
+      set margin [expr {$best == 0 ? 5.0 : 0.0}]
+      if {[lindex $lates $index] < [lindex $lates $best] - $margin} {
+        set best $index
+      }
+    }
+    set best_point [lindex $points $best]
+    set best_late [lindex $lates $best]
+    if {$best != [llength $points] - 1} {
+      build_group_top $tree $hub {*}$best_point
+    }
+    set target [expr {max($target, $best_late)}]
+    utl::info FLW 777 [format "%s: hub at (%.1f, %.1f) um, latest sink %.1f ps; target %.1f ps" \
+      [$hub getName] {*}$best_point $best_late $target]
+  }
+}
+
+# HUB CHOICE AFTER GLOBAL ROUTING
+# The tree stage's estimate missed the routed regions by -15 to +19 ps (r11, M5 against the
+# global route on M6 and M7), enough to pick the wrong hub. After global routing the choice is
+# made again with the router's parasitics, before the balance and with the delay buffers taken
+# out, on each group's floor: the latest sink of its regions. Candidates are
+# built and routed incrementally as in the tree stage and timed the same way.
+proc hub_floors {hubs} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set result {}
+  foreach hub $hubs {
+    set floor -Inf
+    foreach region [hub_regions $hub] {
+      set late [lindex [tap_window $region] 1]
+      if {$late eq "-Inf"} {
+        utl::error FLW 779 "no clock arrival below [$region getName]"
+      }
+      set floor [expr {max($floor, $late)}]
+    }
+    lappend result $floor
+  }
+  return $result
+}
+
+proc choose_hubs_routed {tree} {
+  set hubs [tree_hubs $tree]
+  set root [[[hub_branch $tree [lindex $hubs 0]] findITerm A] getNet]
+  lassign [iterm_centre [$root getFirstOutput]] root_x root_y
+  set root_x [microns $root_x]
+  set root_y [microns $root_y]
+
+  set order {}
+  foreach hub $hubs floor [hub_floors $hubs] {
+    lassign [$hub getLocation] x y
+    utl::info FLW 780 [format "%s after global route at (%.1f, %.1f) um: floor %.1f ps" \
+      [$hub getName] [microns $x] [microns $y] $floor]
+    lappend order [list $hub $floor]
+  }
+  set target -Inf
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry hub present_floor
+    if {$present_floor <= $target} {
+      break
+    }
+    lassign [$hub getLocation] x y
+    set present [list [microns $x] [microns $y]]
+    set xs {}
+    set ys {}
+    foreach region [hub_regions $hub] {
+      lassign [iterm_centre [$region findITerm A]] x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+    set candidates [list \
+      [list [expr {min(max($root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+        [expr {min(max($root_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]]
+    foreach x $xs y $ys {
+      lappend candidates [list $x $y]
+    }
+    set points [list $present]
+    foreach candidate $candidates {
+      set point [open_point {*}$candidate]
+      set near 0
+      foreach other $points {
+        if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) < 5.0} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend points $point
+      }
+    }
+    # The present top is routed already and is timed as it stands.
+    set floors [list $present_floor]
+    foreach point [lrange $points 1 end] {
+      global_route -start_incremental
+      build_group_top $tree $hub {*}$point
+      global_route -end_incremental
+      set floor [lindex [hub_floors [list $hub]] 0]
+      utl::info FLW 780 [format "%s after global route at (%.1f, %.1f) um: floor %.1f ps" \
+        [$hub getName] {*}$point $floor]
+      lappend floors $floor
+    }
+    set best 0
+    for {set index 1} {$index < [llength $floors]} {incr index} {
+      set margin [expr {$best == 0 ? 3.0 : 0.0}]
+      if {[lindex $floors $index] < [lindex $floors $best] - $margin} {
+        set best $index
+      }
+    }
+    if {$best != [llength $points] - 1} {
+      global_route -start_incremental
+      build_group_top $tree $hub {*}[lindex $points $best]
+      global_route -end_incremental
+    }
+    # The rebuilt top has no parasitics until the next estimate.
+    set floor [lindex [hub_floors [list $hub]] 0]
+    set target [expr {max($target, $floor)}]
+    utl::info FLW 781 [format "%s after global route: hub at (%.1f, %.1f) um, floor %.1f ps; target %.1f ps" \
+      [$hub getName] {*}[lindex $points $best] $floor $target]
+  }
 }

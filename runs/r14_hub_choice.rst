@@ -1,0 +1,89 @@
+r14 and r15: sub-hubs chosen by timing
+======================================
+
+r11 missed the core insertion limit by 12.9 ps (362.9 ps routed). Its latest sink lies in the
+north-west group, whose sub-hub stood at the group's sink-weighted centre: the branch ran up the
+middle channel past region 10 to the hub at (58.1, 205.7) um, and the feed came back east to
+region 10, 76 ps of the path (runs/r11_latest_sinks.rst). r12 put every sub-hub at its group's
+corner nearest the root. That helped the north-west group and hurt the south-west one, and a
+cost on stages and length ranked the two wrongly (design review, finding 31).
+
+Both runs below start from r11's placed database (identical to a clean run's) with 4 threads,
+and stop after global routing. Neither is routed.
+
+r14: every group timed at the tree stage
+----------------------------------------
+
+Once the tree builder has built the regions, the hook rebuilt each group's top (branch
+repeaters, sub-hub, feeds) with the hub at each candidate, timed the group's latest sink on
+the placement estimate with clock wires on M6, and kept the earliest. Candidates were the
+centre, the corner of the group's regions nearest the root, and each region. Every group but
+one moved::
+
+    core_clock_subhub_1 hub at (58.1, 205.7) um: latest sink 352.6 ps
+    core_clock_subhub_1 hub at (103.3, 187.0) um: latest sink 332.2 ps
+    core_clock_subhub_3 hub at (229.5, 32.7) um: latest sink 309.9 ps
+    core_clock_subhub_3 hub at (224.5, 20.9) um: latest sink 251.7 ps
+    fab_clock_subhub_0 hub at (75.4, 152.0) um: latest sink 325.2 ps
+    fab_clock_subhub_0 hub at (98.5, 140.3) um: latest sink 313.2 ps
+
+After global routing and the balance the core's latest sink read 347.7 ps (r11: 361.8 ps at the
+same point) and clk_fab's 318.1 ps (r11: 331.6 ps). The tree stage took 28 minutes instead of
+11, about one minute per candidate, and ended with setup at -72.0 ps and hold at -99.7 ps
+after its repairs (r11: -63.1 and -50.0 ps). The run was stopped in the repairs after the
+balance, to free memory for the release run's detailed routing.
+
+A reading of the change against the requirements (design review, findings 32 to 39) found that
+a candidate could still land on a macro where two banks abut, that moving every group only adds
+delay buffers where a group is not the latest, and that the estimate's error was larger than
+the margin between candidates.
+
+r15: the latest groups only, and a second choice after global routing
+--------------------------------------------------------------------
+
+The tree stage now times every group as built, and only the latest groups are rebuilt, until
+the next group's top already arrives before the chosen hubs' latest sink. Candidates go to the
+nearest point clear of every macro by 4.5 um. Only the north-west core group and the west
+clk_fab group moved::
+
+    core_clock_subhub_1 as built: latest sink 352.6 ps, 2307 sinks
+    core_clock_subhub_1: hub at (103.3, 187.0) um, latest sink 332.2 ps; target 332.2 ps
+    fab_clock_subhub_0: hub at (98.5, 140.3) um, latest sink 313.2 ps; target 313.2 ps
+
+The tree stage took 20 minutes and ended at -70.6 ps of setup and -50.0 ps of hold, as r11.
+
+Global routing shows the tree-stage estimate missing the routed regions by -15 to +19 ps (r11,
+per region), so the hook chooses again after global routing, on each group's floor: its latest
+sink less the delay of its delay buffers, which the balance can take out. A candidate is
+rebuilt and routed incrementally, then timed with global-route parasitics.
+
+r15 at global routing
+---------------------
+
+The choice after global routing estimated each group's floor as its latest sink less the cell
+delay of its delay buffers. For the core it read 338.5 ps for the north-west group and set that
+as the target, but the balanced tree's latest sink came out at 348.8 ps (region tap 15): a feed
+without its delay buffers drives the region's BUFx16f directly and is slower, so removing a
+delay buffer gains less than its own delay. Region tap 5 lost too many delay buffers and its
+latest sink came to 273.5 ps, so the regions' latest sinks spread over about 75 ps at global
+routing (r11: 58 ps there, 71.3 ps of skew once routed). clk_fab's latest sink read 322.5 ps.
+After the global-route repairs setup was -7.38 ps and hold +4.88 ps.
+
+======================  ==========  ==========  ==========
+at global routing       r11         r14         r15
+======================  ==========  ==========  ==========
+core latest sink (ps)   361.8       347.7       348.8
+clk_fab latest (ps)     331.6       318.1       322.5
+core earliest (ps)      not read    280.9       273.5
+setup after repair      -4.24 (r13) stopped     -7.38
+======================  ==========  ==========  ==========
+
+Cause and fix: the floors were estimated. The hooks now take every delay buffer out ahead of the
+choice, so that each region's latest sink is measured as routed, and balance in two passes, the
+second with the step that the first measured. The r15 run logs were lost with the machine that
+ran them; the figures above were read from them during the run.
+
+What failed or was not checked: neither run reached detailed routing, so no figure here is
+routed or signed off. The choice after global routing as the hooks now hold it (every delay
+buffer taken out first, two balance passes) has not run to the end of global routing. The
+release flow leaves the choice off (CLOCK_HUB_CHOICE unset).
