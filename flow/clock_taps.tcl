@@ -586,9 +586,10 @@ proc strip_tap_delays {tree} {
   utl::info FLW 769 "$tree after global route: $removed delay buffers taken out"
 }
 
-# Delay buffers ahead of the regions that arrive before the latest one, in two passes: the first
-# with the tree stage's step, the second with the step that the first one gave as routed. Added
-# buffers stop short of the target, so that no region passes the latest.
+# Delay buffers ahead of the regions that arrive before the latest one, in two passes. The first
+# adds one buffer fewer than the tree stage's step asks for, the second fills up with the step
+# that each region's own first-pass buffers gave as routed. A long chain's buffers give more than
+# the tree stage's step (r17: nine at 15.3 ps each, 12 ps past the target), and a pass only adds.
 proc balance_routed {tree master pass} {
   set taps [region_taps $tree]
   if {![llength $taps]} {
@@ -602,6 +603,7 @@ proc balance_routed {tree master pass} {
     }
     lappend lates $late
   }
+  set steps [dict create]
   if {$pass == 1} {
     set ::balance_target($tree) [tcl::mathfunc::max {*}$lates]
     set step 14.0
@@ -611,13 +613,15 @@ proc balance_routed {tree master pass} {
       set entry [lsearch -inline -index 0 $::balance_added($tree) [$tap getName]]
       if {$entry ne ""} {
         lassign $entry name before count
-        lappend gains [expr {($late - $before) / $count}]
+        set gain [expr {max(5.0, ($late - $before) / $count)}]
+        dict set steps $name $gain
+        lappend gains $gain
       }
     }
     if {![llength $gains]} {
       return 0
     }
-    set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+    set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
   }
   set target $::balance_target($tree)
   utl::info FLW 773 [format "%s after global route, pass %d: latest sink %.1f ps, %.1f ps a delay buffer" \
@@ -625,7 +629,14 @@ proc balance_routed {tree master pass} {
   set ::balance_added($tree) {}
   set added 0
   foreach tap $taps late $lates {
-    set count [expr {int(floor(($target - $late) / $step + 0.1))}]
+    set tap_step $step
+    if {[dict exists $steps [$tap getName]]} {
+      set tap_step [dict get $steps [$tap getName]]
+    }
+    set count [expr {int(floor(($target - $late) / $tap_step + 0.1))}]
+    if {$pass == 1 && $count >= 2} {
+      incr count -1
+    }
     utl::info FLW 768 [format "%s %s pass %d: latest sink %.1f ps, %+d" $tree [$tap getName] $pass \
       $late [expr {max(0, $count)}]]
     if {$count < 1} {

@@ -1,5 +1,5 @@
-r14 and r15: sub-hubs chosen by timing
-======================================
+r14, r15 and r17: sub-hubs chosen by timing
+============================================
 
 r11 missed the core insertion limit by 12.9 ps (362.9 ps routed). Its latest sink lies in the
 north-west group, whose sub-hub stood at the group's sink-weighted centre: the branch ran up the
@@ -83,7 +83,47 @@ choice, so that each region's latest sink is measured as routed, and balance in 
 second with the step that the first measured. The r15 run logs were lost with the machine that
 ran them; the figures above were read from them during the run.
 
-What failed or was not checked: neither run reached detailed routing, so no figure here is
-routed or signed off. The choice after global routing as the hooks now hold it (every delay
-buffer taken out first, two balance passes) has not run to the end of global routing. The
-release flow leaves the choice off (CLOCK_HUB_CHOICE unset).
+r17: floors measured with every delay buffer out
+------------------------------------------------
+
+r17 ran the hooks of 7ed044b with ``CLOCK_HUB_CHOICE=1`` from r16's placed database (equal to
+r11's), at 4 threads beside r16. The tree stage chose as r15 (north-west core group at (103.3,
+187.0) um, 332.2 ps; west clk_fab group at (98.5, 140.3) um, 313.2 ps) and ended at -70.6 ps
+of setup and -50.0 ps of hold. After global routing the hook took all 57 core and 11 clk_fab
+delay buffers out and measured each group's floor::
+
+    [INFO FLW-0780] core_clock_subhub_1 after global route at (103.4, 186.6) um: floor 347.6 ps
+    [INFO FLW-0780] core_clock_subhub_1 after global route at (48.5, 197.2) um: floor 364.3 ps
+    [INFO FLW-0780] core_clock_subhub_1 after global route at (38.1, 224.0) um: floor 407.1 ps
+    [INFO FLW-0781] core_clock_subhub_1 after global route: hub at (103.4, 186.6) um, floor 345.3 ps; target 345.3 ps
+    [INFO FLW-0781] fab_clock_subhub_0 after global route: hub at (98.5, 140.7) um, floor 318.8 ps; target 318.8 ps
+
+The other core groups' floors were 219.3 to 336.4 ps, so the tree stage's choice held as
+routed, and the measured target (345.3 ps) is 16 ps under r11's (361.1 ps). The balance then
+missed it::
+
+    [INFO FLW-0768] core clkbuf_0_core_clock_tap_6_out pass 1: latest sink 219.3 ps, +9
+    [INFO FLW-0773] core after global route, pass 2: latest sink 345.3 ps, 14.8 ps a delay buffer
+    [INFO FLW-0770] balanced core clkbuf_0_core_clock_tap_6_out: sinks at 351.5 to 357.2 ps
+
+======================  ==========  ==========  ==========
+at global routing       r11, r16    r15         r17
+======================  ==========  ==========  ==========
+core target (ps)        361.1       338.5       345.3
+core latest sink (ps)   361.8       348.8       357.2
+core earliest (ps)      303.8       273.5       288.7
+clk_fab latest (ps)     331.6       322.5       323.2
+======================  ==========  ==========  ==========
+
+Region 6 (south centre, 219.3 ps without delay) needed 126 ps of delay. Its nine buffers gave
+15.3 ps each, not the 14 ps of the first pass's step, and the second pass only adds, so the
+region ended 12 ps past the target and set the tree's latest sink. The run was stopped after
+the balance, before its repairs, to leave memory to r16's detailed routing.
+
+Fix: the first pass adds one buffer fewer than its step asks for wherever it adds two or more,
+and the second pass fills up each region with the step that its own first-pass buffers gave as
+routed (flow/clock_taps.tcl, BALANCE AFTER GLOBAL ROUTING).
+
+What failed or was not checked: no run here reached detailed routing, so no figure here is
+routed or signed off, and only r15 ran the repairs after the balance. The release flow
+leaves the choice off (CLOCK_HUB_CHOICE unset).
