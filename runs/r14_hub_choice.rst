@@ -124,6 +124,11 @@ Fix: the first pass adds one buffer fewer than its step asks for wherever it add
 and the second pass fills up each region with the step that its own first-pass buffers gave as
 routed (flow/clock_taps.tcl, BALANCE AFTER GLOBAL ROUTING).
 
+r18 ran the fixed balance from r17's tree database. It measured the same floors (347.6 ps
+for the north-west core group at its chosen hub) and was stopped during the choice by a guard
+that kills the trial when less than 5 GB of memory is left, to protect r16's sign-off run.
+The fixed balance has not run to its end.
+
 What failed or was not checked: no run here reached detailed routing, so no figure here is
 routed or signed off, and only r15 ran the repairs after the balance. The release flow
 leaves the choice off (CLOCK_HUB_CHOICE unset).

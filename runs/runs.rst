@@ -135,6 +135,60 @@ parasitics before the tree and no repair after placement.
      - 0
      - not reached
      - not read
+   * - `r13 <r16_release.rst>`_
+     - clean clone of 1f0240a, ECO of b03c455
+     - detailed route, GDS, ECO; stopped by the machine in its sign-off run
+     - -4.24 at global route, as r11
+     - -0.017 at global route
+     - +0.81 at global route
+     - 0
+     - 0 router violations
+     - as r11
+   * - `r14 <r14_hub_choice.rst>`_
+     - r11's placement, every sub-hub chosen by timing (not committed)
+     - global route, stopped in the repair after the balance
+     - -72.0 after the tree stage
+     - not read
+     - -99.7 after the tree stage
+     - 0
+     - not reached
+     - not read
+   * - `r15 <r14_hub_choice.rst>`_
+     - r11's placement, latest groups chosen by timing, floors estimated (not committed)
+     - global route
+     - -7.38 at global route
+     - not read
+     - +4.88 at global route
+     - 0
+     - not reached
+     - not read
+   * - `r16 <r16_release.rst>`_
+     - clean clone of d876f81 (``make signoff``, release build)
+     - detailed route, GDS, ECO, sign-off run
+     - +0.126 (signoff, SS, func_hi, ECO database)
+     - 0
+     - +0.743 (signoff, FF, every mode)
+     - 0
+     - 0 router violations
+     - 39,711 design area (58%) at detailed route
+   * - `r17 <r14_hub_choice.rst>`_
+     - r16's placement, 7ed044b with CLOCK_HUB_CHOICE=1
+     - global route, stopped after the balance
+     - -70.6 after the tree stage
+     - -1.24 after the tree stage
+     - -50.0 after the tree stage
+     - 0
+     - not reached
+     - not read
+   * - `r18 <r14_hub_choice.rst>`_
+     - r17's tree database, 123c7cd with CLOCK_HUB_CHOICE=1
+     - global route, stopped in the hub choice (memory guard)
+     - -70.6 after the tree stage
+     - -1.24 after the tree stage
+     - -50.0 after the tree stage
+     - not read
+     - not reached
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains).
