@@ -126,7 +126,7 @@ Sign-off
 --------
 
 ``signoff run signoff/munia_pfe.toml -j 4 --record`` from ``make signoff`` (scripts/signoff.sh),
-started at the end of the ECO. At this record's commit these groups had ended::
+started at the end of the ECO, ran 2 hours 32 minutes and ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 126 s
@@ -144,8 +144,26 @@ started at the end of the ECO. At this record's commit these groups had ended::
     PASS  slack        66 of 66 items passed, 3897 s
     PASS  ir           2 of 2 items passed, 4106 s
     PASS  gatesim      22 of 22 items passed, 5650 s
+    PASS  constrained  26 of 26 items passed, 6333 s
+    PASS  clocks       27 of 27 items passed, 6333 s
+    PASS  sdc          33 of 33 items passed, 6334 s
+    PASS  routing      6 of 6 items passed, 7884 s
+    PASS  rtl          6 of 6 items passed, 7982 s
+    PASS  mutants      2 of 2 items passed, 9045 s
+    PASS  drc          3 of 3 items passed, 9103 s
+            note: the deck ran on 145 of the die's 725 windows; --seed draws others
+            note: 104323 markers lie in 19 rules that stock blocks break too, and are not judged
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS munia_pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Size, placement and structure passed as well; antenna, frozen and rebuilt are N/A. The slack
+Size, placement, structure and exceptions passed as well; antenna, frozen and rebuilt are
+N/A. Its figures include 141.98 mW for the func_hi workload at TT (101.5 mW of it in the
+macros, whose views are typical only), 86,559 synthesized and 90,723 placed standard cells,
+and 99.6% line and 99.3% branch coverage; 29 of 30 mutants (19 of 20 in control) are killed,
+and the two survivors are those of r09. The slack
 check's worst paths (sta.tsv of each mode and corner)::
 
     func_hi SS setup +0.126 ps  u_chroma_decoder.beat_read_pointer[1] -> extract_bits[2]
@@ -177,7 +195,7 @@ clock pins. Static IR drop is 1.55% on VSS and 1.29% on VDD.
 
 
 What failed or was not checked: the core insertion limit and the routed switch test fail, as
-listed in signoff/pending. At this record's commit routing, drc, mutants, rtl, sdc,
-constrained, exceptions, goals, faults, levels, clocks and record had not ended, so there is
-no verdict yet, and the make run's own checks and views had not run. The release run
-(``--release``) has not run.
+listed in signoff/pending, so the design is not signed off although the sign-off command
+passes. The drc check judged 145 of the die's 725 windows. The own checks and views of the
+make run itself come after its sign-off run and are not in this record; the figures above
+are the second clone's on the same database. The release run (``--release``) has not run.

@@ -23,14 +23,15 @@ STATUS.WALKER_BUSY follow the interface specification (the reason is named in th
 
 Run r16 (runs/r16_release.rst) is the release build: `make signoff` with
 `SIGNOFF_ARGS=--record` from a clean clone of d876f81 with an empty build folder, 8 threads.
-Every figure below is r16's unless the row says otherwise. At this commit its sign-off run was still going. These groups had
-passed: lock, design, size, placement, structure, lvs, grid, equiv, crossings, coverage,
-bench, power, macros, electrical, parasitics, corners, slack, ir and gatesim (antenna, frozen
-and rebuilt N/A). Routing, drc, mutants, rtl, sdc, constrained, exceptions, goals, faults,
-levels, clocks and record had not ended, nor had the make run's own checks and views. The
-project's checks and the views ran on the same database in a second clone: scan shift, reset,
-cell mix and views pass; the clock-tree report and the routed switch test fail on the listed
-misses below.
+Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run signoff/munia_pfe.toml -j 4
+--record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed, and frozen, antenna, rebuilt,
+levels, faults and record were not applicable (runs/signoff.csv holds its figures). The
+design is still not signed off as a whole, because two of the project's own checks fail on
+the same database: the clock-tree report (core insertion 362.9 ps against 350) and the
+routed switch test (low phase 437.7 ps against 454.5). Both stay in signoff/pending after
+three or more recorded attempts each. Scan shift, the four-state reset check and the cell
+mix pass. These checks and the views ran on r16's database in a second clone beside the
+sign-off run; the make run repeats them after it.
 
 Later commits change only the records, the documents and the sub-hub trial behind
 `CLOCK_HUB_CHOICE`, which the release flow leaves off.
@@ -44,12 +45,12 @@ Later commits change only the records, the documents and the sub-hub trial behin
 | core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart | r16, scripts/clock_tree_report.tcl (pending: clock_tree) |
 | clk_fab insertion | at most 350 ps | 337.5 ps | r16, scripts/clock_tree_report.tcl |
 | skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r16, scripts/clock_tree_report.tcl |
-| clocks: built tree, clock slew, port registers | pass | not ended at this commit (r11: pass in every mode and corner) | r16 (signoff clocks) |
-| power, func_hi workload at TT | no limit | pass; the figure was not read at this commit (r11: 142.0 mW) | r16 (signoff power) |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 53.1 ps) | r16 (signoff clocks) |
+| power, func_hi workload at TT | no limit | 142.0 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views) | r16 (signoff power) |
 | slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF | r16 (signoff electrical) |
 | static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r16 (signoff ir) |
-| routing, LVS, parasitics | pass | LVS and parasitics pass; routing not ended at this commit (r11: pass) | r16 (signoff routing, lvs, parasitics) |
-| DRC | no class beyond a stock block's | not ended at this commit (r11: pass on 145 of the die's 725 windows) | r16 (signoff drc) |
+| routing, LVS, parasitics | pass | pass (0 router violations, 824,782 um) | r16 (signoff routing, lvs, parasitics) |
+| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows; 104,323 markers in 19 classes that stock blocks break too, not judged) | r16 (signoff drc) |
 | clock-domain crossings | every crossing listed | pass | r16 (signoff crossings) |
 | starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.02%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r16, scripts/cell_mix.py |
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r16 |
@@ -58,7 +59,7 @@ Later commits change only the records, the documents and the sub-hub trial behin
 | scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end | r16, scripts/scan_shift_sim.py |
 | no unknown control output after reset | none | pass | r16, scripts/reset_xcheck.py |
 | SLVT share | at most 35% | 6.5% | r16, scripts/cell_mix.py |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | coverage passes; mutants not ended at this commit (CI of 7ed044b: 29 of 30 and 19 of 20, the two survivors proved equivalent under port conditions that the bench checks) | r16 sign-off run (coverage, mutants) |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r16 sign-off run (coverage, mutants) |
 | equivalence, final against synthesized | proved | proved | r16 (signoff equiv) |
 
 The hand-off views (`make views`) build from r16's ECO database with no failure: the plain SDC
@@ -68,10 +69,12 @@ functional ports than flat timing (doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is not declared. Its build is r16 (commit d876f81, `make signoff` from a clean
-clone). The release run, `signoff run signoff/munia_pfe.toml --release` on that build, compares
-with the record that r16's own sign-off run writes, so it runs after that, and it has not run.
-With the core insertion and the routed switch test open, the design is not signed off.
+Release 1.0 is not declared. Its candidate is r16: commit d876f81, built by `make signoff`
+from a clean clone with an empty build folder, SIGNOFF PASS from the sign-off command, with
+the core insertion and the routed switch test open. The release run (`signoff run
+signoff/munia_pfe.toml --release` on that build) compares with the record that r16's run
+wrote, so it runs after it; it takes about two and a half hours and has not run. Its verdict
+and the declaration, or the misses that stop it, are the next step.
 
 ## Open items
 
