@@ -23,18 +23,20 @@ STATUS.WALKER_BUSY follow the interface specification (the reason is named in th
 
 Run r16 (runs/r16_release.rst) is the release build: `make signoff` with
 `SIGNOFF_ARGS=--record` from a clean clone of d876f81 with an empty build folder, 8 threads.
-Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run signoff/munia_pfe.toml -j 4
---record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed, and frozen, antenna, rebuilt,
+Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run
+signoff/munia_pfe.toml -j 4 --record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed, and frozen, antenna, rebuilt,
 levels, faults and record were not applicable (runs/signoff.csv holds its figures). The
 design is still not signed off as a whole, because two of the project's own checks fail on
 the same database: the clock-tree report (core insertion 362.9 ps against 350) and the
-routed switch test (low phase 437.7 ps against 454.5). Both stay in signoff/pending after
-three or more recorded attempts each. Scan shift, the four-state reset check and the cell
+routed switch test (low phase 437.7 ps against 454.5). Both stay in signoff/pending with
+their causes: the tree after four routed attempts and four trials at global route, the
+switch's duty after an analysis in which no chain of kit cells balanced it at every corner
+(runs/switch_duty.rst). Scan shift, the four-state reset check and the cell
 mix pass. These checks and the views ran on r16's database in a second clone beside the
 sign-off run; the make run repeats them after it.
 
-Later commits change only the records, the documents and the sub-hub trial behind
-`CLOCK_HUB_CHOICE`, which the release flow leaves off.
+Later commits change only the records (runs/signoff.csv among them), the documents and the
+sub-hub trial behind `CLOCK_HUB_CHOICE`, which the release flow leaves off.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
