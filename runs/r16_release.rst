@@ -196,6 +196,20 @@ clock pins. Static IR drop is 1.55% on VSS and 1.29% on VDD.
 
 What failed or was not checked: the core insertion limit and the routed switch test fail, as
 listed in signoff/pending, so the design is not signed off although the sign-off command
-passes. The drc check judged 145 of the die's 725 windows. The own checks and views of the
-make run itself come after its sign-off run and are not in this record; the figures above
-are the second clone's on the same database. The release run (``--release``) has not run.
+passes. The drc check judged 145 of the die's 725 windows. The release run (``--release``)
+has not run.
+
+The make run's own checks, after its sign-off run, gave the second clone's results::
+
+    PASS signoff
+    PASS scan_shift
+    PASS reset_xcheck
+    PASS assumptions
+    PASS switch
+    FAIL switch_routed
+    FAIL clock_tree
+    PASS cell_mix
+    6 passed, 2 failed
+
+Its views step was still running when this record was written; the view figures above are
+the second clone's, from the same database.

@@ -32,8 +32,9 @@ routed switch test (low phase 437.7 ps against 454.5). Both stay in signoff/pend
 their causes: the tree after four routed attempts and four trials at global route, the
 switch's duty after an analysis in which no chain of kit cells balanced it at every corner
 (runs/switch_duty.rst). Scan shift, the four-state reset check and the cell
-mix pass. These checks and the views ran on r16's database in a second clone beside the
-sign-off run; the make run repeats them after it.
+mix pass. The make run's own checks gave 6 passed and 2 failed (those two). The views were
+built from r16's database in a second clone beside the sign-off run; the make run's own views
+step had not ended at this commit.
 
 Later commits change only the records (runs/signoff.csv among them), the documents and the
 sub-hub trial behind `CLOCK_HUB_CHOICE`, which the release flow leaves off.
@@ -117,8 +118,9 @@ and the declaration, or the misses that stop it, are the next step.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI took 28.7 minutes (1,722 s) on a clean clone of 7ed044b beside the r16 flow (aim 20;
-  23.6 minutes alone on 8a9aeb5).
+- CI passed 10 of 10 on clean clones of 7ed044b (28.7 minutes, beside the r16 flow) and of
+  ebde49a (38.2 minutes, beside r16's own checks and views), against an aim of 20 minutes;
+  23.6 minutes alone on 8a9aeb5.
 
 ## Layout of the repository
 
