@@ -1,5 +1,5 @@
-Clock switch duty distortion, r09
-==================================
+Clock switch duty distortion, r09 and r16
+=========================================
 
 The routed switch test (``tests/switch/run.sh --routed``) fails on r07, r08 and r09 with no
 glitch: every clk_disp low phase at the switch output is 437.6 ps at SS and 446.7 ps at FF,
@@ -102,13 +102,88 @@ phase by 0.2 to 2.7 ps at some corner, they put an RVT cell in the clock path (t
 specification's clock cells are SLVT) or the leg on one pin only, and they add 7 to 17 ps to a
 core insertion that is already at its limit.
 
+Attempts on r16's routed database
+---------------------------------
+
+We then built four of the chains into r16's routed ECO netlist and SPEF and ran them through the
+switch bench with SDF at SS and FF (``tests/switch/duty/attempts.py``, seeds 1 and 2, 65
+switches each). Each attempt replaces the OR3 in place. The routed RC of the three leg nets and
+of ``clk_core`` stays, with its ends moved onto the new cells' pins, and each new net between
+two abutted cells is a 0.3 fF SPEF net. The unchanged netlist on the same path gives the
+project's figures to the femtosecond (A0). With no delays, every attempt passes (shortest
+pulse 454.500 ps), so the new cells keep the switch's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cells
+     - bench SS, high / low (ps)
+     - bench FF, high / low (ps)
+     - shortest pulse (ps)
+     - insertion at SS
+   * - A0 (r16)
+     - ICGx2 SL, OR3x2 SL
+     - 471.326 / 437.674
+     - 462.250 / 446.750
+     - 437.674
+     - 0
+   * - A1
+     - ICGx2 SL, NOR3x1 R, INVx2 SL
+     - 454.608 / 454.392
+     - 453.961 / 455.039
+     - 453.961
+     - +17.0 ps
+   * - A2
+     - ICGx3 SL, NOR3x2 SL, INVx4 SL
+     - 452.649 / 456.351
+     - 453.322 / 455.678
+     - 452.649
+     - +7.8 ps
+   * - A3
+     - ICGx3 SL, INVx4 SL per leg, NAND3x2 SL
+     - 451.996 / 457.004
+     - 452.822 / 456.178
+     - 451.996
+     - +9.0 ps
+   * - A4
+     - ICGx3 SL, NOR3x1 SL, INVx2 SL
+     - 453.126 / 455.874
+     - 453.410 / 455.590
+     - 453.126
+     - +10.3 ps
+
+Every failing run reports 1311 to 1384 short pulses in 65 switches, all of them steady clk_disp
+phases, and no glitch or bench error. OpenSTA on the same netlists, with the clk_disp leg alone
+and no derate, agrees within 0.4 ps; the bench is slightly more pessimistic in the NOR3 chains,
+because the SDF keeps one delay per arc and times the inverter with the worst of the three
+legs' slews. The SDF is written at 0.001 ps (``-digits 3`` with a 1 ps time scale), and SDF at
+``-digits 5`` gives the same bench figures, so no result rests on rounding.
+
+- A1 splits the OR3 by De Morgan, with an RVT NOR3 to slow its rise. It misses by 0.11 ps at
+  SS and 0.54 ps at FF: its distortion changes sign between the corners, so no size of it
+  passes both. It also puts an RVT cell in the clock path.
+- A2 keeps the specification's SLVT clock cells and up-sizes the chain. It misses by 1.9 ps
+  at SS and 1.2 ps at FF.
+- A3 inverts each leg into a NAND3, whose pull-up is parallel. It misses by 2.5 and 1.7 ps.
+- A4 is the closest of 40 all-SLVT NOR3 and NAND3 chains timed as small netlists. It misses
+  by 1.4 and 1.1 ps.
+
+Every attempt adds 7.8 to 17.0 ps of core insertion at SS (2.3 to 4.9 ps at FF) to a tree that
+misses its limit already.
+
 Outcome
 -------
 
-No cell chain is changed. The routed switch test stays a listed miss: with a source of exactly
-50% duty, the requirement's 454.5 ps can be met only by a mux whose rise and fall delays are
-equal at every corner, which no chain of the kit's cells gives. The switch makes no short pulse
-of its own (no glitch in 65 switches), and the flops' pulse-width checks pass in sign-off.
+No cell chain is changed. The routed switch test stays a listed miss after three different
+attempts and a fourth: with a source of exactly 50% duty, the requirement's 454.5 ps can be
+met only by a mux whose rise and fall delays are equal at every corner, and the closest chain
+of the kit's cells still misses by 0.1 ps at SS and 0.5 ps at FF. The switch makes no short
+pulse of its own (no glitch in 65 switches), and the flops' pulse-width checks pass in
+sign-off.
 
-The candidate chains were timed as small netlists only. None was built into the layout or run
-through the switch test.
+What was not checked: the attempts were built into the netlist and its parasitics, not into
+the layout. The new cells are 0.81 to 2.05 um wide against the OR3's 0.378 um, and neither
+their placement at the OR3's site nor the routing of the new short nets was tried. The mode
+run on the whole netlist, full setup, hold and pulse-width timing, and the TT corner were not
+run with the new cells.
