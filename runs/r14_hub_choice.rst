@@ -129,6 +129,19 @@ for the north-west core group at its chosen hub) and was stopped during the choi
 that kills the trial when less than 5 GB of memory is left, to protect r16's sign-off run.
 The fixed balance has not run to its end.
 
+r19 ran it again from the same tree database, beside the release run of r16's build. It passed
+the hub choice and was in global routing's extra iterations when available memory fell under
+4 GB: the release run's sign-off process held 19 GB, one of its Yosys sessions 18 GB and the
+trial's OpenROAD 10 GB. The kernel stopped the sign-off process first, and the guard then
+stopped the trial::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 6/30
+    22:05:16 available 3 GB: killing trial
+
+So the fixed balance has still not reached its end, and no trial may run beside a sign-off
+run on this machine.
+
 What failed or was not checked: no run here reached detailed routing, so no figure here is
 routed or signed off, and only r15 ran the repairs after the balance. The release flow
 leaves the choice off (CLOCK_HUB_CHOICE unset).

@@ -189,6 +189,16 @@ parasitics before the tree and no repair after placement.
      - not read
      - not reached
      - not read
+   * - `r19 <r14_hub_choice.rst>`_
+     - r17's tree database, 123c7cd with CLOCK_HUB_CHOICE=1
+     - global route, stopped in its extra iterations (memory guard, beside the release run)
+     - -70.6 after the tree stage
+     - -1.24 after the tree stage
+     - -50.0 after the tree stage
+     - not read
+     - not reached
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
-routed database and candidate cell chains).
+routed database and candidate cell chains, and four fix attempts built into r16's netlist and
+parasitics and run through the switch bench).

@@ -24,20 +24,22 @@ STATUS.WALKER_BUSY follow the interface specification (the reason is named in th
 Run r16 (runs/r16_release.rst) is the release build: `make signoff` with
 `SIGNOFF_ARGS=--record` from a clean clone of d876f81 with an empty build folder, 8 threads.
 Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run
-signoff/munia_pfe.toml -j 4 --record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed, and frozen, antenna, rebuilt,
-levels, faults and record were not applicable (runs/signoff.csv holds its figures). The
-design is still not signed off as a whole, because two of the project's own checks fail on
-the same database: the clock-tree report (core insertion 362.9 ps against 350) and the
-routed switch test (low phase 437.7 ps against 454.5). Both stay in signoff/pending with
-their causes: the tree after four routed attempts and four trials at global route, the
-switch's duty after an analysis in which no chain of kit cells balanced it at every corner
-(runs/switch_duty.rst). Scan shift, the four-state reset check and the cell
-mix pass. The make run's own checks gave 6 passed and 2 failed (those two). The views were
-built from r16's database in a second clone beside the sign-off run; the make run's own views
-step had not ended at this commit.
+signoff/munia_pfe.toml -j 4 --record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed,
+and frozen, antenna, rebuilt, levels, faults and record were not applicable (runs/signoff.csv
+holds its figures). The design is still not signed off as a whole, because two of the
+project's own checks fail on the same database: the clock-tree report (core insertion 362.9
+ps against 350) and the routed switch test (low phase 437.7 ps against 454.5). Both stay in
+signoff/pending with their best figures and causes, each after more than three attempts: the
+tree after four routed attempts and four trials at global route, the switch's duty after
+three attempts and a fourth built into r16's netlist and parasitics, in which no chain of kit
+cells balanced it at every corner (runs/switch_duty.rst). Scan shift, the four-state reset
+check and the cell mix pass. The make run's own checks gave 6 passed and 2 failed (those
+two). The views were built from r16's database in a second clone beside the sign-off run; the
+make run's own views step had not ended when its record was written.
 
-Later commits change only the records (runs/signoff.csv among them), the documents and the
-sub-hub trial behind `CLOCK_HUB_CHOICE`, which the release flow leaves off.
+Later commits change only the records (runs/signoff.csv among them), the documents, the
+switch's duty attempts (tests/switch/duty) and the sub-hub trial behind `CLOCK_HUB_CHOICE`,
+which the release flow leaves off.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
@@ -89,16 +91,18 @@ and the declaration, or the misses that stop it, are the next step.
   global route. Sub-hubs chosen by timing (r14, r15, r17; runs/r14_hub_choice.rst) gave 347.7,
   348.8 and 357.2 ps at global route, where r11 read 361.8 ps: r17 measured a target of 345.3
   ps, and a region's nine delay buffers overshot it by 12 ps. The balance now stops a buffer
-  short and fills up with each region's measured step; its trial (r18) was stopped in the hub
-  choice, to leave memory to the r16 sign-off run, before reaching the balance. None of these trials has
-  been routed, so the release flow keeps r11's tree and the choice stays behind
+  short and fills up with each region's measured step; its trials were stopped by
+  a memory guard beside r16's sign-off runs, r18 in the hub choice and r19 in global routing,
+  before reaching the balance. None of these trials has been routed, so the release flow keeps r11's tree and the choice stays behind
   `CLOCK_HUB_CHOICE`.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
-  corner. The OR3 gives 15.0 of the 17.0 ps at SS. Balanced chains of kit cells still miss by
-  0.2 to 2.7 ps at some corner and add 7 to 17 ps of core insertion (runs/switch_duty.rst), so
-  no cell is changed. The flops' pulse-width checks pass in sign-off (366.7 ps at SS in func_hi).
+  corner. The OR3 gives 15.0 of the 17.0 ps at SS. Three attempts and a fourth, built into r16's
+  netlist and parasitics and run through the same bench, all miss: NOR3x1 RVT with INVx2 by
+  0.11 ps at SS and 0.54 ps at FF, the all-SLVT NOR3 and NAND3 chains by 1.1 to 2.5 ps, and each
+  adds 7.8 to 17.0 ps of core insertion (runs/switch_duty.rst). No cell is changed. The flops'
+  pulse-width checks pass in sign-off (366.7 ps at SS in func_hi).
 - Setup passes by 0.1 ps at SS in func_hi and hold by 0.7 ps at FF, so small changes of the
   tree move them.
 - Slew, setup and hold are repaired on the routed database by threshold-voltage swaps only
