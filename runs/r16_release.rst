@@ -197,7 +197,41 @@ clock pins. Static IR drop is 1.55% on VSS and 1.29% on VDD.
 What failed or was not checked: the core insertion limit and the routed switch test fail, as
 listed in signoff/pending, so the design is not signed off although the sign-off command
 passes. The drc check judged 145 of the die's 725 windows. The release run (``--release``)
-has not run.
+has not reached a verdict (below).
+
+Release run
+-----------
+
+``signoff run signoff/munia_pfe.toml --release`` ran on r16's build in the same clone, with an
+output folder of its own, after the record run. It was started three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - setting
+     - end
+   * - 1
+     - ``-j 4``, beside trial r19
+     - stopped by the kernel's out-of-memory killer after about 27 minutes, with the sign-off process
+       at 19.4 GB and one of its Yosys sessions at 18 GB; lock, size, design, placement,
+       structure, equiv, lvs, crossings and grid had passed
+   * - 2
+     - ``-j 4``, alone on the machine
+     - stopped by the out-of-memory killer after about 2 h 55 min, with the sign-off process at 37.6 GB
+       while the routing group ran; 26 groups had passed (every group of the record run but
+       routing), and goals, levels, faults and the verdict were not reached
+   * - 3
+     - ``-j 8``, alone but for one CI run, with a 40 GB swap file added to the machine
+     - stopped by hand after 62 minutes with 12 groups passed (the last, crossings, at 3,569 s),
+       because its verdict could not come before this record had to be committed; the
+       machine went to trial r19
+
+The second start shows that the release run needs more than the machine's 47 GB at its peak:
+the record run's process stayed near 30 GB, and the release run's grew to 37.6 GB before its
+routing group. Two Yosys sessions of the rtl group took 14 to 18 GB each beside it. The run
+was paced by its single-threaded steps: at ``-j 8`` its groups ended no earlier than at
+``-j 4`` (power at 3,450 s against 3,474 s).
 
 The make run's own checks, after its sign-off run, gave the second clone's results::
 

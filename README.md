@@ -77,9 +77,13 @@ functional ports than flat timing (doc/integration.rst).
 Release 1.0 is not declared. Its candidate is r16: commit d876f81, built by `make signoff`
 from a clean clone with an empty build folder, SIGNOFF PASS from the sign-off command, with
 the core insertion and the routed switch test open. The release run (`signoff run
-signoff/munia_pfe.toml --release` on that build) compares with the record that r16's run
-wrote, so it runs after it; it takes about two and a half hours and has not run. Its verdict
-and the declaration, or the misses that stop it, are the next step.
+signoff/munia_pfe.toml --release --out build/signoff_release` on that build) compares with
+the record that r16's run wrote, so it runs after it, and it has not reached a verdict. Its
+sign-off process grows to 37.6 GB, and with its Yosys sessions beside it the run needs more
+than the machine's 47 GB: two starts were stopped by the kernel's out-of-memory killer, the
+second after 26 groups had passed, and a third start with a swap file was stopped unfinished,
+because it could not end before this commit (runs/r16_release.rst). The next step is that run alone, with swap, early enough for
+its three hours, and then the declaration or the misses that stop it.
 
 ## Open items
 
@@ -93,8 +97,8 @@ and the declaration, or the misses that stop it, are the next step.
   ps, and a region's nine delay buffers overshot it by 12 ps. The balance now stops a buffer
   short and fills up with each region's measured step; its trials were stopped by
   a memory guard beside r16's sign-off runs, r18 in the hub choice and r19 in global routing,
-  before reaching the balance. None of these trials has been routed, so the release flow keeps r11's tree and the choice stays behind
-  `CLOCK_HUB_CHOICE`.
+  before reaching the balance. None of these trials has been routed, so the release flow
+  keeps r11's tree and the choice stays behind `CLOCK_HUB_CHOICE`.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
@@ -122,9 +126,9 @@ and the declaration, or the misses that stop it, are the next step.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on clean clones of 7ed044b (28.7 minutes, beside the r16 flow) and of
-  ebde49a (38.2 minutes, beside r16's own checks and views), against an aim of 20 minutes;
-  23.6 minutes alone on 8a9aeb5.
+- CI passed 10 of 10 on a clean clone of 21e0685 with an empty HOME in 41.3 minutes, beside
+  the release run; 28.7 minutes on 7ed044b beside the r16 flow, and 23.6 minutes alone on
+  8a9aeb5, against an aim of 20 minutes.
 
 ## Layout of the repository
 
