@@ -139,8 +139,40 @@ stopped the trial::
     [INFO GRT-0102] Start extra iteration 6/30
     22:05:16 available 3 GB: killing trial
 
-So the fixed balance has still not reached its end, and no trial may run beside a sign-off
-run on this machine.
+No trial may run beside a sign-off run on this machine.
+
+r19 was then started again from the same tree database, alone, at 8 threads (the earlier
+trials ran at 4). The hub choice repeated r17's floors and target, and the fixed balance met
+the target within 0.5 ps::
+
+    [INFO FLW-0781] core_clock_subhub_1 after global route: hub at (103.4, 186.6) um, floor 345.3 ps; target 345.3 ps
+    [INFO FLW-0773] core after global route, pass 1: latest sink 345.3 ps, 14.0 ps a delay buffer
+    [INFO FLW-0768] core clkbuf_0_core_clock_tap_6_out pass 1: latest sink 219.3 ps, +8
+    [INFO FLW-0769] core after global route, pass 1: 21 delay buffers added
+    [INFO FLW-0773] core after global route, pass 2: latest sink 345.3 ps, 14.9 ps a delay buffer
+    [INFO FLW-0768] core clkbuf_0_core_clock_tap_6_out pass 2: latest sink 341.9 ps, +0
+    [INFO FLW-0770] balanced core clkbuf_0_core_clock_tap_9_out: sinks at 306.2 to 345.8 ps
+    [INFO FLW-0770] balanced core clkbuf_0_core_clock_tap_5_out: sinks at 288.7 to 344.8 ps
+
+Region 6 took eight buffers in the first pass and none in the second, and ended at 341.9 ps
+instead of r17's 357.2 ps.
+
+======================  ==========  ==========  ==========
+at global routing       r11, r16    r17         r19
+======================  ==========  ==========  ==========
+core target (ps)        361.1       345.3       345.3
+core latest sink (ps)   361.8       357.2       345.8
+core earliest (ps)      303.8       288.7       288.7
+clk_fab latest (ps)     331.6       323.2       322.1
+======================  ==========  ==========  ==========
+
+The core tree's sinks span 288.7 to 345.8 ps (57.1 ps), and clk_fab's 296.3 to 322.1 ps. r11's
+latest sink rose by 1.1 ps from global to detailed routing, so this tree would meet the 350 ps
+limit with about 3 ps to spare if detailed routing moves it alike.
+
+What was not checked: r19's setup and hold repairs after the balance had not ended when this
+record was written, so its slack is not read, and it was not routed. The release flow still
+leaves the choice off; turning it on needs a routed run of it first.
 
 What failed or was not checked: no run here reached detailed routing, so no figure here is
 routed or signed off, and only r15 ran the repairs after the balance. The release flow

@@ -30,7 +30,7 @@ holds its figures). The design is still not signed off as a whole, because two o
 project's own checks fail on the same database: the clock-tree report (core insertion 362.9
 ps against 350) and the routed switch test (low phase 437.7 ps against 454.5). Both stay in
 signoff/pending with their best figures and causes, each after more than three attempts: the
-tree after four routed attempts and four trials at global route, the switch's duty after
+tree after four routed attempts and five trials at global route, the switch's duty after
 three attempts and a fourth built into r16's netlist and parasitics, in which no chain of kit
 cells balanced it at every corner (runs/switch_duty.rst). Scan shift, the four-state reset
 check and the cell mix pass. The make run's own checks gave 6 passed and 2 failed (those
@@ -95,10 +95,11 @@ its three hours, and then the declaration or the misses that stop it.
   global route. Sub-hubs chosen by timing (r14, r15, r17; runs/r14_hub_choice.rst) gave 347.7,
   348.8 and 357.2 ps at global route, where r11 read 361.8 ps: r17 measured a target of 345.3
   ps, and a region's nine delay buffers overshot it by 12 ps. The balance now stops a buffer
-  short and fills up with each region's measured step; its trials were stopped by
-  a memory guard beside r16's sign-off runs, r18 in the hub choice and r19 in global routing,
-  before reaching the balance. None of these trials has been routed, so the release flow
-  keeps r11's tree and the choice stays behind `CLOCK_HUB_CHOICE`.
+  short and fills up with each region's measured step. Its trial r19 put the core sinks at
+  288.7 to 345.8 ps at global route (clk_fab at 296.3 to 322.1 ps), under the limit there for
+  the first time; its repairs after the balance had not ended at this commit. None of these
+  trials has been routed, so the release flow keeps r11's tree and the choice stays behind
+  `CLOCK_HUB_CHOICE`. Routing r19's tree is the next attempt.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
