@@ -170,8 +170,8 @@ The core tree's sinks span 288.7 to 345.8 ps (57.1 ps), and clk_fab's 296.3 to 3
 latest sink rose by 1.1 ps from global to detailed routing, so this tree would meet the 350 ps
 limit with about 3 ps to spare if detailed routing moves it alike.
 
-What was not checked: r19's setup and hold repairs after the balance had not ended when this
-record was written, so its slack is not read, and it was not routed. The release flow still
+What was not checked: r19's setup repair after the balance was stopped unfinished, to leave
+the machine to CI, so its slack is not read, and it was not routed. The release flow still
 leaves the choice off; turning it on needs a routed run of it first.
 
 What failed or was not checked: no run here reached detailed routing, so no figure here is

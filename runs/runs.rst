@@ -192,7 +192,7 @@ parasitics before the tree and no repair after placement.
    * - `r19 <r14_hub_choice.rst>`_
      - r17's tree database, 123c7cd with CLOCK_HUB_CHOICE=1
      - global route: stopped in its extra iterations beside the release run, then run alone to
-       the balance (core sinks 288.7 to 345.8 ps); repairs not ended
+       the balance (core sinks 288.7 to 345.8 ps); repairs stopped unfinished
      - -70.6 after the tree stage
      - -1.24 after the tree stage
      - -50.0 after the tree stage

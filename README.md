@@ -97,7 +97,7 @@ its three hours, and then the declaration or the misses that stop it.
   ps, and a region's nine delay buffers overshot it by 12 ps. The balance now stops a buffer
   short and fills up with each region's measured step. Its trial r19 put the core sinks at
   288.7 to 345.8 ps at global route (clk_fab at 296.3 to 322.1 ps), under the limit there for
-  the first time; its repairs after the balance had not ended at this commit. None of these
+  the first time; its repairs after the balance were stopped unfinished. None of these
   trials has been routed, so the release flow keeps r11's tree and the choice stays behind
   `CLOCK_HUB_CHOICE`. Routing r19's tree is the next attempt.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
