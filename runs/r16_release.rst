@@ -197,13 +197,25 @@ clock pins. Static IR drop is 1.55% on VSS and 1.29% on VDD.
 What failed or was not checked: the core insertion limit and the routed switch test fail, as
 listed in signoff/pending, so the design is not signed off although the sign-off command
 passes. The drc check judged 145 of the die's 725 windows. The release run (``--release``)
-has not reached a verdict (below).
+passed on its fourth start (below).
 
 Release run
 -----------
 
 ``signoff run signoff/munia_pfe.toml --release`` ran on r16's build in the same clone, with an
-output folder of its own, after the record run. It was started three times:
+output folder of its own, after the record run. The fourth start gave the verdict::
+
+    PASS  routing      6 of 6 items passed, 6081 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS munia_pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that the record run passed passed again, and record compared its 18 figures with
+runs/signoff.csv (setup +0.126 ps, hold +0.743 ps, 141.98 mW, 824,782 um among them). The
+inputs that it hashed include the ECO database, its GDS and the synthesized netlist of r16.
+The starts:
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +238,20 @@ output folder of its own, after the record run. It was started three times:
      - stopped by hand after 62 minutes with 12 groups passed (the last, crossings, at 3,569 s),
        because its verdict could not come before this record had to be committed; the
        machine went to trial r19
+   * - 4
+     - ``-j 8``, with the 40 GB swap file. Beside it ran the simulations of the power measurement
+       per mode (one thread) and, for 23 minutes during its ir and routing groups, the
+       detailed routing of trial r20, which a memory guard stopped when less than 10 GB of
+       memory and swap were left
+     - **SIGNOFF PASS** after 6,081 s; the sign-off process peaked at 36.4 GB, and memory and
+       swap in use together at 77.9 GB (with r20's router at 20 GB)
 
-The second start shows that the release run needs more than the machine's 47 GB at its peak:
+The second start showed that the release run needs more than the machine's 47 GB at its peak:
 the record run's process stayed near 30 GB, and the release run's grew to 37.6 GB before its
 routing group. Two Yosys sessions of the rtl group took 14 to 18 GB each beside it. The run
 was paced by its single-threaded steps: at ``-j 8`` its groups ended no earlier than at
-``-j 4`` (power at 3,450 s against 3,474 s).
+``-j 4`` (power at 3,450 s against 3,474 s). The fourth start ended in 1 h 41 min, where the second had
+not ended after 2 h 55 min. We have not looked into the cause of that difference.
 
 The make run's own checks, after its sign-off run, gave the second clone's results::
 

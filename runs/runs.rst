@@ -164,7 +164,7 @@ parasitics before the tree and no repair after placement.
      - not read
    * - `r16 <r16_release.rst>`_
      - clean clone of d876f81 (``make signoff``, release build)
-     - detailed route, GDS, ECO, sign-off run: SIGNOFF PASS
+     - detailed route, GDS, ECO, sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
      - +0.126 (signoff, SS, func_hi, ECO database)
      - 0
      - +0.743 (signoff, FF, every mode)

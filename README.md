@@ -21,12 +21,12 @@ macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% a
 the specification's Floorplan section). One RTL change has followed it, 12341d6, which makes
 STATUS.WALKER_BUSY follow the interface specification (the reason is named in the commit).
 
-Run r16 (runs/r16_release.rst) is the release build: `make signoff` with
+Run r16 (runs/r16_release.rst) is release 1.0 (below), not signed off: `make signoff` with
 `SIGNOFF_ARGS=--record` from a clean clone of d876f81 with an empty build folder, 8 threads.
 Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run
 signoff/munia_pfe.toml -j 4 --record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed,
 and frozen, antenna, rebuilt, levels, faults and record were not applicable (runs/signoff.csv
-holds its figures). The design is still not signed off as a whole, because two of the
+holds its figures), and its release run (`--release`) passed as well. The design is still not signed off as a whole, because two of the
 project's own checks fail on the same database: the clock-tree report (core insertion 362.9
 ps against 350) and the routed switch test (low phase 437.7 ps against 454.5). Both stay in
 signoff/pending with their best figures and causes, each after more than three attempts: the
@@ -74,16 +74,17 @@ functional ports than flat timing (doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is not declared. Its candidate is r16: commit d876f81, built by `make signoff`
-from a clean clone with an empty build folder, SIGNOFF PASS from the sign-off command, with
-the core insertion and the routed switch test open. The release run (`signoff run
-signoff/munia_pfe.toml --release --out build/signoff_release` on that build) compares with
-the record that r16's run wrote, so it runs after it, and it has not reached a verdict. Its
-sign-off process grows to 37.6 GB, and with its Yosys sessions beside it the run needs more
-than the machine's 47 GB: two starts were stopped by the kernel's out-of-memory killer, the
-second after 26 groups had passed, and a third start with a swap file was stopped unfinished,
-because it could not end before this commit (runs/r16_release.rst). The next step is that run alone, with swap, early enough for
-its three hours, and then the declaration or the misses that stop it.
+Release 1.0 is r16: commit d876f81, built by `make signoff` from a clean clone with an empty
+build folder, and its GDS, LEF, Liberty models, netlist, SPEF and plain SDC from `make views`
+on that build. It is **not signed off as a whole**. The sign-off command passes on it twice:
+the record run (SIGNOFF PASS, 28 groups) and the release run, `signoff run
+signoff/munia_pfe.toml --release -j 8 --out build/signoff_release` on the same build, which
+ended **SIGNOFF PASS** with 29 groups passed in 1 h 41 min (frozen, antenna, rebuilt, levels
+and faults not applicable; runs/r16_release.rst). Two of the project's own checks fail on the
+same database and stay listed in signoff/pending: the core-clock insertion (362.9 ps against
+350) and the routed switch test (low phase 437.7 ps against 454.5). The release run needs
+more memory than the machine's 47 GB at its peak, so it ran with a 40 GB swap file; three
+earlier starts were stopped, two of them by the out-of-memory killer.
 
 ## Open items
 
