@@ -27,7 +27,7 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-.PHONY: cts route final gds eco eco-route signoff clock-tree clock-tree-perturbed
+.PHONY: cts route final gds eco eco-route signoff clock-tree clock-tree-perturbed mode-power
 
 cts: place
 	$(ORFS) cts
@@ -105,6 +105,10 @@ clock-tree: cts
 clock-tree-perturbed: place
 	$(ORFS) vars
 	! CLOCK_TREE_ODB=$(FLOW_RESULTS)/3_place.odb $(CLOCK_TREE)
+
+# Power per mode at TT from a netlist simulation of each mode (scripts/mode_power.py).
+mode-power: views
+	python3 scripts/mode_power.py $(ECO_RESULTS) build/mode_power --spef $(VIEWS)/munia_pfe_TT.spef
 
 # HAND-OFF VIEWS
 include flow/views.mk

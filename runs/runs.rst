@@ -202,4 +202,5 @@ parasitics before the tree and no repair after placement.
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and
-parasitics and run through the switch bench).
+parasitics and run through the switch bench), and `power in func_lo and scan_shift <r16_mode_power.rst>`_ (r16's ECO database, activity from a
+netlist simulation per mode, OpenSTA at TT).

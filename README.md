@@ -38,8 +38,9 @@ two). The views were built from r16's database in a second clone beside the sign
 make run's own views step had not ended when its record was written.
 
 Later commits change only the records (runs/signoff.csv among them), the documents, the
-switch's duty attempts (tests/switch/duty) and the sub-hub trial behind `CLOCK_HUB_CHOICE`,
-which the release flow leaves off.
+switch's duty attempts (tests/switch/duty), the power measurement per mode
+(scripts/mode_power.py) and the sub-hub trial behind `CLOCK_HUB_CHOICE`, which the release
+flow leaves off.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
@@ -51,7 +52,8 @@ which the release flow leaves off.
 | clk_fab insertion | at most 350 ps | 337.5 ps | r16, scripts/clock_tree_report.tcl |
 | skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r16, scripts/clock_tree_report.tcl |
 | clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 53.1 ps) | r16 (signoff clocks) |
-| power, func_hi workload at TT | no limit | 142.0 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views) | r16 (signoff power) |
+| power, func_hi workload at TT | no limit | 142.0 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r16 (signoff power) |
+| power per mode at TT, Liberty alone | no limit | func_hi frame 91.3 mW, func_lo 55.3 mW, scan_shift 15.3 mW (random fill); macros 48.8, 29.5 and 6.3 mW of them (estimates) | r16, scripts/mode_power.py (runs/r16_mode_power.rst) |
 | slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF | r16 (signoff electrical) |
 | static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r16 (signoff ir) |
 | routing, LVS, parasitics | pass | pass (0 router violations, 824,782 um) | r16 (signoff routing, lvs, parasitics) |
@@ -124,7 +126,15 @@ earlier starts were stopped, two of them by the out-of-memory killer.
 - The Liberty models are optimistic at the ports (write_timing_model sets the derates aside
   and keeps one delay per arc): up to 48 ps of setup and 487 ps of hold at SS on the APB side
   (r16). The top owner times the boundary flat.
-- Power in func_lo and scan_shift has not been measured.
+- Sign-off's 142.0 mW counts the macros twice: the kit's macro views charge 48.5 mW at their
+  clock pins, and the macro table of the sign-off limits adds the specification's 53 mW, which is
+  the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the 53 mW out.
+  Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
+  only TT and one seed were run.
+- During scan shift the SRAMs' chip and write enables come from scan flops, so the banks are
+  read and written at random while the chains shift (186 to 231 changes of each SRAM's ce_in
+  in 400 shift cycles). Whether the RTL should hold them off in test mode has not been
+  studied.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
