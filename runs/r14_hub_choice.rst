@@ -177,3 +177,39 @@ leaves the choice off; turning it on needs a routed run of it first.
 What failed or was not checked: no run here reached detailed routing, so no figure here is
 routed or signed off, and only r15 ran the repairs after the balance. The release flow
 leaves the choice off (CLOCK_HUB_CHOICE unset).
+
+r20: r19's tree routed
+----------------------
+
+r20 ran r19's global-route stage again from r17's tree database (123c7cd, CLOCK_HUB_CHOICE=1,
+6 threads), which repeated r19's balance line for line, then detailed routing, the final
+report and the ECO at 8 threads. Its first detailed-routing start, beside the release run, was
+stopped by the memory guard; the second ran alone in 1 h 44 min at 39.0 GB and ended with 0
+violations (31,564 after the first pass, then 3,210 and 1,790).
+
+At the end of global routing its repairs left setup at -14.28 ps and hold at -0.38 ps (r16:
+-4.24 and +0.81 ps). scripts/clock_tree_report.tcl on the routed database, SS, extracted::
+
+    PASS func_hi core insertion (max)              341.1 ps (limit 350)
+    PASS func_lo core insertion (max)              341.4 ps (limit 350)
+    PASS core insertion difference between modes     0.5 ps (limit 40)
+    PASS func_hi clk_fab insertion (max)           317.1 ps (limit 350)
+    PASS func_hi core skew                          64.7 ps (limit 80)
+    11 passed, 0 failed
+
+======================  ==========  ==========
+routed, SS              r16         r20
+======================  ==========  ==========
+core insertion (ps)     362.9       341.1
+core skew (ps)          71.3        64.7
+clk_fab insertion (ps)  337.5       317.1
+setup before ECO (ps)   -26.17      -20.47
+hold before ECO (ps)    -10.19      +1.38
+setup after ECO (ps)    +0.13       -408.19
+======================  ==========  ==========
+
+The tree meets every clock limit for the first time on a routed database. Its timing does
+not: the ECO swapped 5 cells for setup and 1 for transition and left one pin over 320 ps
+(wire19976, a BUFx6f repeater), and its closing report read -408.19 ps of setup (TNS
+-1,192.31 ps). We have not read those paths, so the cause is open. Nothing of r20 has run
+through the sign-off command, and the release flow still leaves the choice off.

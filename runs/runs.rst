@@ -199,6 +199,15 @@ parasitics before the tree and no repair after placement.
      - not read
      - not reached
      - not read
+   * - `r20 <r14_hub_choice.rst>`_
+     - r17's tree database, 123c7cd with CLOCK_HUB_CHOICE=1
+     - global route, detailed route, ECO; core insertion 341.1 ps routed (passes)
+     - -20.47 routed, -408.19 after the ECO (paths not read)
+     - -0.048 routed, -1.192 after the ECO
+     - +1.38 routed
+     - 0
+     - 0 router violations
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and

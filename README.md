@@ -102,7 +102,10 @@ earlier starts were stopped, two of them by the out-of-memory killer.
   288.7 to 345.8 ps at global route (clk_fab at 296.3 to 322.1 ps), under the limit there for
   the first time; its repairs after the balance were stopped unfinished. None of these
   trials has been routed, so the release flow keeps r11's tree and the choice stays behind
-  `CLOCK_HUB_CHOICE`. Routing r19's tree is the next attempt.
+  `CLOCK_HUB_CHOICE`. Trial r20 routed r19's tree: core insertion 341.1 ps (func_hi) and 341.4
+  ps (func_lo), skew 64.7 ps, clk_fab 317.1 ps, every clock limit met on a routed database.
+  Its setup is -20.47 ps before the ECO and -408.19 ps after it, whose cause has not been
+  read, so it is not the release database (runs/r14_hub_choice.rst).
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
