@@ -103,11 +103,53 @@ proc swap_round {check guard} {
       }
     }
   }
+  set undo {}
   foreach inst $chosen {
-    $inst swapMaster [swapped_master [$inst getMaster] $direction]
+    set master [$inst getMaster]
+    set other_master [swapped_master $master $direction]
+    lappend undo $inst $master
+    utl::info FLW 751 "ECO $check: [$inst getName] [$master getName] -> [$other_master getName]"
+    $inst swapMaster $other_master
   }
   utl::info FLW 746 "ECO $check: [llength $paths] endpoints, [llength $chosen] cells $direction"
-  return [list [llength $paths] [llength $chosen]]
+  return [list [llength $paths] [llength $chosen] $undo]
+}
+
+# The worst slack of both checks, in ps.
+proc worst_slacks {} {
+  return [list [worst_slack -max] [worst_slack -min]]
+}
+
+# A round whose swaps leave its own check's worst slack lower than before, or take the other
+# check's worst slack below zero and below where it was, is undone, and its check stops there.
+# A swap changes the input capacitance that the cell's drivers see, so a round can lose more on
+# a neighbouring path than it gains on its own.
+proc round_kept {check before undo} {
+  lassign $before setup_before hold_before
+  lassign [worst_slacks] setup_after hold_after
+  utl::info FLW 752 [format "ECO %s round: setup %.2f -> %.2f ps, hold %.2f -> %.2f ps" $check \
+    $setup_before $setup_after $hold_before $hold_after]
+  if {$check eq "setup"} {
+    set own_worse [expr {$setup_after < $setup_before - 0.01}]
+    set other_worse [expr {$hold_after < 0 && $hold_after < $hold_before - 0.01}]
+  } elseif {$check eq "hold"} {
+    set own_worse [expr {$hold_after < $hold_before - 0.01}]
+    set other_worse [expr {$setup_after < 0 && $setup_after < $setup_before - 0.01}]
+  } else {
+    set own_worse 0
+    set other_worse [expr {($setup_after < 0 && $setup_after < $setup_before - 0.01) ||
+                           ($hold_after < 0 && $hold_after < $hold_before - 0.01)}]
+  }
+  if {!$own_worse && !$other_worse} {
+    return 1
+  }
+  foreach {inst master} $undo {
+    $inst swapMaster $master
+  }
+  lassign [worst_slacks] setup_undone hold_undone
+  utl::warn FLW 753 [format "ECO %s round undone (%d cells): setup %.2f ps, hold %.2f ps again" \
+    $check [expr {[llength $undo] / 2}] $setup_undone $hold_undone]
+  return 0
 }
 
 # Transition: a load pin over the Liberty's limit (320 ps in every ASAP7 library) gets its net's
@@ -143,6 +185,7 @@ proc slew_round {limit guard} {
     }
   }
   set chosen {}
+  set undo {}
   foreach inst $drivers {
     set faster [swapped_master [$inst getMaster] faster]
     set slack [get_property [sta::find_pin "[$inst getName]/[[[$inst getMaster] findMTerm [output_term $inst]] getName]"] slack_min]
@@ -150,11 +193,13 @@ proc slew_round {limit guard} {
       utl::info FLW 748 "ECO slew: [$inst getName] ([[$inst getMaster] getName]) left, hold slack $slack ps"
       continue
     }
+    utl::info FLW 751 "ECO slew: [$inst getName] [[$inst getMaster] getName] -> [$faster getName]"
+    lappend undo $inst [$inst getMaster]
     $inst swapMaster $faster
     lappend chosen $inst
   }
   utl::info FLW 749 "ECO slew: $pins pins over $limit ps, [llength $drivers] drivers, [llength $chosen] swapped faster"
-  return [list $pins [llength $chosen]]
+  return [list $pins [llength $chosen] $undo]
 }
 
 # The name of an instance's first output terminal.
@@ -181,7 +226,11 @@ set swaps [dict create slew 0 setup 0 hold 0]
 proc slew_rounds {} {
   set swapped 0
   for {set round 1} {$round <= 3} {incr round} {
-    lassign [slew_round 320.0 40] pins count
+    set slacks [worst_slacks]
+    lassign [slew_round 320.0 40] pins count undo
+    if {$count && ![round_kept slew $slacks $undo]} {
+      break
+    }
     incr swapped $count
     if {!$pins || !$count} {
       break
@@ -192,7 +241,11 @@ proc slew_rounds {} {
 dict incr swaps slew [slew_rounds]
 foreach {check guard} {setup 20 hold 40} {
   for {set round 1} {$round <= 8} {incr round} {
-    lassign [swap_round $check $guard] failing count
+    set slacks [worst_slacks]
+    lassign [swap_round $check $guard] failing count undo
+    if {$count && ![round_kept $check $slacks $undo]} {
+      break
+    }
     dict incr swaps $check $count
     if {!$failing || !$count} {
       break

@@ -213,3 +213,45 @@ not: the ECO swapped 5 cells for setup and 1 for transition and left one pin ove
 (wire19976, a BUFx6f repeater), and its closing report read -408.19 ps of setup (TNS
 -1,192.31 ps). We have not read those paths, so the cause is open. Nothing of r20 has run
 through the sign-off command, and the release flow still leaves the choice off.
+
+r21: r20 again from a clean clone, and the ECO's round guard
+------------------------------------------------------------
+
+r21 ran ``CLOCK_HUB_CHOICE=1 make NUM_CORES=8 eco`` from a clean clone of dc1e463 with an empty
+build folder. Synthesis to placement took 11 minutes, the tree 12 and global routing with the
+hub choice, both balance passes and the repairs 36. Its global-route stage ended as r19 and r20
+did: core sinks at 288.7 to 345.8 ps, clk_fab at 296.3 to 322.8 ps, 1,010,526 um of global
+wire, setup -14.28 ps (TNS -31.49 ps), hold -0.38 ps. Detailed routing passed through r20's
+3,210 violations after its second pass and was then stopped: it could not end, and the ECO
+and a sign-off run follow it, before this work had to land.
+
+The cause of r20's -408.19 ps after its ECO is still not read; the database was lost with its
+machine. flow/eco.tcl now logs each swap (FLW-0751) and the worst setup and hold slack after
+each round (FLW-0752), and undoes a round that leaves its own check's worst slack lower than
+before, or takes the other check below zero and below where it was (FLW-0753). A round of
+Vt swaps changes the input capacitance that each swapped cell's driver sees, so it can lose
+more on a neighbouring path than it gains on its own.
+
+Both were run on r21's global-route database with placement parasitics written by
+``estimate_parasitics -placement``, not on a routed one. The ECO with the guard made the same
+swaps as without it and ended on the same slack::
+
+    ECO setup round: setup -45.59 -> -21.06 ps, hold -31.02 -> -31.02 ps
+    ECO setup round: setup -21.06 -> -4.94 ps, hold -31.02 -> -31.02 ps
+    ECO setup round: setup -4.94 -> 5.62 ps, hold -31.02 -> -31.02 ps
+    ECO hold round: setup 5.62 -> 5.62 ps, hold -31.02 -> -19.44 ps
+    ECO hold round: setup 5.62 -> 5.62 ps, hold -19.44 -> -19.44 ps
+    ECO: 0 swaps for transition, 15 for setup, 253 for hold
+
+tests/eco/round_guard.tcl swaps the cells of the worst setup path to a slower threshold
+voltage as one round and passes only if the guard undoes it. On the same database::
+
+    ECO setup round: setup -45.59 -> -192.16 ps, hold -31.02 -> -31.02 ps
+    ECO setup round undone (8 cells): setup -45.59 ps, hold -31.02 ps again
+    round guard test: PASS
+
+Its first version took the first path group's worst path, not the design's; that round did not
+lower the worst slack, the guard kept it, and the test failed (FLW-0761). It now sorts by slack.
+The guard's first version also reused the name of the ECO's list of instances for the slacks,
+and the ECO's own check then stopped with FLW-0742 ("ECO added"); that was fixed before the
+runs above.

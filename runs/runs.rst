@@ -208,6 +208,15 @@ parasitics before the tree and no repair after placement.
      - 0
      - 0 router violations
      - not read
+   * - `r21 <r14_hub_choice.rst>`_
+     - clean clone of dc1e463 with CLOCK_HUB_CHOICE=1
+     - global route as r20; detailed route stopped after its second pass (3,210 violations)
+     - -14.28 at global route
+     - -0.031 at global route
+     - -0.38 at global route
+     - 0
+     - not reached
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and

@@ -105,7 +105,11 @@ earlier starts were stopped, two of them by the out-of-memory killer.
   `CLOCK_HUB_CHOICE`. Trial r20 routed r19's tree: core insertion 341.1 ps (func_hi) and 341.4
   ps (func_lo), skew 64.7 ps, clk_fab 317.1 ps, every clock limit met on a routed database.
   Its setup is -20.47 ps before the ECO and -408.19 ps after it, whose cause has not been
-  read, so it is not the release database (runs/r14_hub_choice.rst).
+  read, so it is not the release database (runs/r14_hub_choice.rst). Run r21 repeated r20 from
+  a clean clone of dc1e463 (`CLOCK_HUB_CHOICE=1 make eco`, 8 threads) through global routing
+  with r20's figures (setup -14.28 ps, hold -0.38 ps) and was stopped in detailed routing. The
+  ECO now logs every swap and undoes a round that makes its own check's worst slack worse
+  (tests/eco/round_guard.tcl); it has not yet run on a routed database.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
@@ -181,6 +185,7 @@ downloaded.
 | `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF, insertion delay, and their read-back (doc/integration.rst) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 | `scripts/bench_assumptions.sh` | every bench run on the RTL with the return buffer's proof conditions checked (tb/return_buffer_assumptions.sv); plusargs such as `+return_buffer_chroma_words=22` set other limits |
+| `tests/eco/round_guard.tcl` | the ECO's round guard on a bad round: run in the flow's environment with `RUN_SCRIPT` and `ECO_TEST_RESULTS` (a folder with 6_final.odb, .sdc and .spef); it swaps the worst setup path's cells slower and fails unless the round is undone |
 | `tests/switch/run.sh` | the clock switch test on RTL and gate netlist; `--routed` runs it on the final netlist with SDF at SS and FF |
 
 build/ holds every generated result and is not committed; a checkout rebuilds it.
