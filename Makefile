@@ -52,30 +52,35 @@ final: route
 gds: final
 	$(ORFS) gds
 
-# Timing repair on the routed database as its own flow variant (flow/eco.tcl: threshold-voltage
-# swaps for setup and hold, which need no routing), then the stock final report and GDS.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/munia_pfe/eco
-
-eco: final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/pre_global_route.tcl \
-	  flow/pre_final_report.tcl
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-
+# ROUTED REPAIR
 # Slew, capacitance and hold repaired by the resizer on the routed database, the touched nets
-# routed again (flow/eco_route.tcl), as the flow variant reroute. Not part of make signoff yet.
+# routed again (flow/eco_route.tcl), as the flow variant reroute, with the stock final report.
 REROUTE_RESULTS = $(FLOW_WORK)/results/asap7/munia_pfe/reroute
 
 eco-route: final
+	$(MAKE) --no-print-directory $(REROUTE_RESULTS)/6_final.odb
+
+$(REROUTE_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_route.tcl \
+	  flow/pre_global_route.tcl flow/pre_final_report.tcl
 	$(ORFS) FLOW_VARIANT=reroute ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	$(ORFS) FLOW_VARIANT=reroute do-6_report
 	cp $(REROUTE_RESULTS)/6_1_fill.sdc $(REROUTE_RESULTS)/6_final.sdc
 
+# Threshold-voltage swaps for setup, hold and slew on the repaired database (flow/eco.tcl), which
+# need no routing, as the flow variant eco, then the stock final report and GDS.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/munia_pfe/eco
+
+eco: eco-route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(REROUTE_RESULTS)/6_final.odb flow/eco.tcl flow/pre_global_route.tcl \
+	  flow/pre_final_report.tcl
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=reroute RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the ECO on the routed database, then the signoff command
+# From a clean checkout: the flow to GDS, the routed repair and the ECO on the routed database, then the signoff command
 # and the project's own checks on the ECO's database and the hand-off views. Release 1.2's macro
 # enable ECO and its own sign-off (make signoff-eco, eco/eco.mk) are built on release 1.1's
 # database and join this target with release 1.2.

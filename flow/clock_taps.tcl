@@ -518,59 +518,6 @@ proc tap_delays {tap} {
   return $delays
 }
 
-# The balance of the release flow: the floor of each region is its latest sink less its delay
-# buffers at the tree stage's step, and buffers are added ahead of early taps or taken out ahead of
-# late ones. Used unless CLOCK_HUB_CHOICE is set (see HUB CHOICE BY TIMING).
-proc rebalance_taps {tree master step} {
-  set taps [region_taps $tree]
-  if {![llength $taps]} {
-    utl::error FLW 772 "no region taps of the $tree tree"
-  }
-  set windows {}
-  set floors {}
-  foreach tap $taps {
-    set window [tap_window $tap]
-    lappend windows $window
-    lappend floors [expr {[lindex $window 1] - [llength [tap_delays $tap]] * $step}]
-  }
-  set target [tcl::mathfunc::max {*}$floors]
-  utl::info FLW 773 [format "%s after global route: target latest sink %.1f ps" $tree $target]
-  set added 0
-  set removed 0
-  foreach tap $taps window $windows {
-    lassign $window early late
-    # Added buffers stop short of the target, and removed ones reach below it.
-    if {$late <= $target} {
-      set count [expr {int(floor(($target - $late) / $step + 0.1))}]
-    } else {
-      set count [expr {-int(ceil(($late - $target) / $step - 0.1))}]
-    }
-    utl::info FLW 768 [format "%s %s: sinks at %.1f to %.1f ps, %d delay buffers, %+d" $tree \
-      [$tap getName] $early $late [llength [tap_delays $tap]] $count]
-    if {$count > 0} {
-      lassign [$tap getLocation] x y
-      for {set index 0} {$index < $count} {incr index} {
-        clock_buffer_ahead [$tap getName]_delay_3_$index $master [list [$tap findITerm A]] \
-          [microns $x] [microns $y]
-      }
-      incr added $count
-    } elseif {$count < 0} {
-      foreach delay [lrange [tap_delays $tap] 0 [expr {-$count - 1}]] {
-        set input [[$delay findITerm A] getNet]
-        set output [[$delay findITerm Y] getNet]
-        foreach load [net_loads $output] {
-          $load disconnect
-          $load connect $input
-        }
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        incr removed
-      }
-    }
-  }
-  utl::info FLW 769 "$tree after global route: $added delay buffers added, $removed removed"
-}
-
 # All delay buffers ahead of a tree's taps are taken out after global routing, so that each
 # region's latest sink is its floor as routed. Estimating the floor instead as the latest sink
 # less the delay buffers' own delays read up to 10 ps early: without its delay buffers a feed

@@ -2,7 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED REPAIR
 # Slew, capacitance and hold on the routed database, with the final report's extraction, by the
-# resizer, and the touched nets routed again. r08's routed slews came out up to 43% over the
+# resizer, and the touched nets routed again: a stage of make signoff between the routed database
+# and the threshold-voltage swaps. r08's routed slews came out up to 43% over the
 # global-route estimate on a few long nets (458 ps at SS against 320), beyond the flow's 30%
 # margin, and hold missed by 4 ps at FF. This runs as its own flow variant and writes 6_1_fill.odb
 # there, so that the stock final report and GDS steps follow it; flow/eco.tcl swaps threshold
@@ -68,10 +69,18 @@ foreach net [$block getNets] {
   }
 }
 
+# The margins are the routed database's, not the estimates': 10% of slew and capacitance for
+# the difference between this extraction and the sign-off command's (r22: the one routed miss read
+# 349.4 ps at SS in sign-off against 320), and no hold margin, since the extraction is per corner
+# here as in sign-off. Setup is left to the threshold-voltage swaps of flow/eco.tcl, which closed
+# r22 from -20.5 ps with six swaps and no routing; resizing here for setup moves cells and
+# routes their neighbours again.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 0
 remove_fillers
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Only new and resized cells move in legalization.

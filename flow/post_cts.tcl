@@ -46,33 +46,24 @@ estimate_parasitics -placement
 
 # TAP BALANCE
 source [file join [file dirname [info script]] clock_taps.tcl]
-# CLOCK_HUB_CHOICE=1 chooses each group's sub-hub by timing first (HUB CHOICE BY TIMING in
-# clock_taps.tcl; a trial, runs r14 and r15); the release flow leaves it off.
-set hub_choice [expr {[info exists ::env(CLOCK_HUB_CHOICE)] && $::env(CLOCK_HUB_CHOICE)}]
-if {!$hub_choice} {
-  foreach tree {core fab} {
-    bypass_taps $tree
-    balance_taps $tree BUFx4f_ASAP7_75t_SL 14.0
-  }
-} else {
-  foreach tree {core fab} {
-    bypass_taps $tree
-  }
-  # The hubs are chosen with the clock wires on M6, where they are routed
-  # (flow/pre_global_route.tcl); the tap balance keeps the M5 estimate that it was tuned on.
-  set_wire_rc -clock -layer M6
-  foreach tree {core fab} {
-    choose_hubs $tree
-  }
-  detailed_placement
-  foreach tree {core fab} {
-    report_hubs $tree legalized
-  }
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  foreach tree {core fab} {
-    balance_taps $tree BUFx4f_ASAP7_75t_SL 14.0
-  }
+# Each group's sub-hub is chosen by timing first (HUB CHOICE BY TIMING in clock_taps.tcl; runs
+# r14, r15, r19, r20 and r22), with the clock wires on M6, where they are routed
+# (flow/pre_global_route.tcl); the tap balance keeps the M5 estimate that it was tuned on.
+foreach tree {core fab} {
+  bypass_taps $tree
+}
+set_wire_rc -clock -layer M6
+foreach tree {core fab} {
+  choose_hubs $tree
+}
+detailed_placement
+foreach tree {core fab} {
+  report_hubs $tree legalized
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach tree {core fab} {
+  balance_taps $tree BUFx4f_ASAP7_75t_SL 14.0
 }
 detailed_placement
 estimate_parasitics -placement

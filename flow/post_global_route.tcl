@@ -16,11 +16,20 @@ proc report_tap_windows {label} {
   }
 }
 
-set hub_choice [expr {[info exists ::env(CLOCK_HUB_CHOICE)] && $::env(CLOCK_HUB_CHOICE)}]
-if {!$hub_choice} {
+# Every delay buffer out, the hubs chosen as routed, two balance passes (HUB CHOICE AFTER GLOBAL
+# ROUTING in clock_taps.tcl).
+global_route -start_incremental
+foreach tree {core fab} {
+  strip_tap_delays $tree
+}
+global_route -end_incremental
+foreach tree {core fab} {
+  choose_hubs_routed $tree
+}
+foreach pass {1 2} {
   global_route -start_incremental
   foreach tree {core fab} {
-    rebalance_taps $tree BUFx4f_ASAP7_75t_SL 14.0
+    balance_routed $tree BUFx4f_ASAP7_75t_SL $pass
   }
   detailed_placement
   global_route -end_incremental
@@ -28,29 +37,6 @@ if {!$hub_choice} {
   # resizer then stops on it (EST-0104). The placement estimate empties that list.
   estimate_parasitics -placement
   estimate_parasitics -global_routing
-} else {
-  # Trial (CLOCK_HUB_CHOICE=1): every delay buffer out, the hubs chosen as routed, two balance
-  # passes (HUB CHOICE AFTER GLOBAL ROUTING in clock_taps.tcl).
-  global_route -start_incremental
-  foreach tree {core fab} {
-    strip_tap_delays $tree
-  }
-  global_route -end_incremental
-  foreach tree {core fab} {
-    choose_hubs_routed $tree
-  }
-  foreach pass {1 2} {
-    global_route -start_incremental
-    foreach tree {core fab} {
-      balance_routed $tree BUFx4f_ASAP7_75t_SL $pass
-    }
-    detailed_placement
-    global_route -end_incremental
-    # The full global-route estimate leaves the estimator's list of edited nets as it was, and the
-    # resizer then stops on it (EST-0104). The placement estimate empties that list.
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-  }
 }
 report_tap_windows balanced
 

@@ -208,7 +208,7 @@ downloaded.
 | `make place-timing` | placed timing per mode at SS |
 | `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
 | `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database (threshold-voltage swaps) |
-| `make eco-route` | slew and hold repair on the routed database with the touched nets routed again (flow variant reroute); not yet part of `make signoff` |
+| `make eco-route` | slew, capacitance and hold repair on the routed database with the touched nets routed again (flow variant reroute); a stage of `make eco` and `make signoff` |
 | `make eco-rtl`, `make eco-synth` | the release 1.2 ECO's RTL: rtl/ copied to build/eco/rtl with the patches in eco/ applied, and its synthesis as the flow variant eco_rtl |
 | `make eco-enables` | the release 1.2 ECO on the released database (flow/eco_enables.tcl, flow variant eco_enables): the patched synthesis's gates, hold repair on the new nets only, the touched nets routed again, and every mode timed after routing (flow/eco_timing.tcl), which stops the ECO on a miss; not yet run on a routed database |
 | `make signoff-eco` | the ECO database judged by signoff/munia_pfe_eco.toml, the scan shift simulation and the clock-tree report; not yet run |
