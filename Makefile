@@ -60,8 +60,8 @@ REROUTE_RESULTS = $(FLOW_WORK)/results/asap7/munia_pfe/reroute
 eco-route: final
 	$(MAKE) --no-print-directory $(REROUTE_RESULTS)/6_final.odb
 
-$(REROUTE_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_route.tcl \
-	  flow/pre_global_route.tcl flow/pre_final_report.tcl
+$(REROUTE_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_route.tcl flow/clock_nets.tcl \
+	  flow/clock_taps.tcl flow/pre_global_route.tcl flow/pre_final_report.tcl
 	$(ORFS) FLOW_VARIANT=reroute ECO_SOURCE_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	$(ORFS) FLOW_VARIANT=reroute do-6_report
 	cp $(REROUTE_RESULTS)/6_1_fill.sdc $(REROUTE_RESULTS)/6_final.sdc

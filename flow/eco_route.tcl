@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file normalize [info script]]]
 
 # ROUTED REPAIR
 # Slew, capacitance and hold on the routed database, with the final report's extraction, by the
@@ -35,11 +36,12 @@ utl::info FLW 781 "routed repair: $renamed nets renamed apart from instances"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
 }
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-# The hold buffers, as in the tree and global-route repairs.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# ROUTING LAYERS AND CELLS
+# The flow's global-route settings, as in the macro enable ECO: the platform's layers and
+# adjustment, clock nets on M6 and M7, the hold buffers usable and the legalizer's reach.
+source $::env(FASTROUTE_TCL)
+source [file join $flow_dir pre_global_route.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
 
 report_tns
 report_worst_slack -max
@@ -69,17 +71,88 @@ foreach net [$block getNets] {
   }
 }
 
-# The margins are the routed database's, not the estimates': 10% of slew and capacitance for
-# the difference between this extraction and the sign-off command's (r22: the one routed miss read
-# 349.4 ps at SS in sign-off against 320), and no hold margin, since the extraction is per corner
-# here as in sign-off. Setup is left to the threshold-voltage swaps of flow/eco.tcl, which closed
-# r22 from -20.5 ps with six swaps and no routing; resizing here for setup moves cells and
-# routes their neighbours again.
+# LONG WIRES
+# A load pin whose routed transition, with this extraction, is within 10% of the Liberty's
+# limit (320 ps in every ASAP7 library; the margin is for the difference between this extraction
+# and the sign-off command's) gets a buffer halfway along its wire, driving the loads that are
+# over. The resizer alone does not find such a wire: with no estimated parasitics on a routed
+# database it judges nets by wire-load models (EST-0027), and r24's repair_design left r22's one
+# routed miss (wire14824/A, 356.5 ps here, 349.4 ps in sign-off, a 120 um wire from the repeater
+# wire19976) as it was while it buffered ten other nets.
+# The branch paths of the clock tree's scripts: the shortest L or Z path that crosses no macro
+# and its margin. A buffer at the straight midpoint of r22's wire stood on a macro row, and the
+# legalizer put it 35 um from there.
+source [file join $flow_dir clock_nets.tcl]
+source [file join $flow_dir clock_taps.tcl]
+
+proc long_wire_repair {limit master} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set over {}
+    foreach iterm [net_loads $net] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend over $iterm
+        utl::info FLW 787 [format "routed repair: %s/%s at %.1f ps on %s" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] $slew [$net getName]]
+      }
+    }
+    if {[llength $over]} {
+      lappend found [list $net $driver $over]
+    }
+  }
+  set index 0
+  foreach entry $found {
+    lassign $entry net driver over
+    lassign [$driver getAvgXY] ok x0 y0
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach iterm $over {
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x1 [expr {$xs / [llength $over]}]
+    set y1 [expr {$ys / [llength $over]}]
+    set points [branch_path [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+    lassign [point_along $points [expr {[path_length $points] / 2.0}]] x y
+    set name eco_route_wire_$index
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name $name \
+      -net_name ${name}_net
+    utl::info FLW 788 [format "routed repair: %s (%s) at (%.1f, %.1f), halfway along %s, drives %d loads of %s" \
+      $name $master $x $y [join [lmap point $points {format "(%.1f, %.1f)" {*}$point}] " "] \
+      [llength $over] [$net getName]]
+    incr index
+  }
+  return $index
+}
+
+# The margins are the routed database's, not the estimates': 10% of slew and capacitance, and no
+# hold margin, since the extraction is per corner here as in sign-off. Setup is left to the
+# threshold-voltage swaps of flow/eco.tcl, which closed r22 from -20.5 ps with six swaps and no
+# routing; resizing here for setup moves cells and routes their neighbours again.
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 0
 remove_fillers
 global_route -start_incremental
+set long_wires [long_wire_repair 288.0 BUFx6f_ASAP7_75t_L]
+utl::info FLW 789 "routed repair: $long_wires buffers on long wires"
 repair_design_helper
 repair_timing_helper -hold
 
