@@ -976,8 +976,8 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   clk_fab. Each group gets a sub-hub (BUFx16f, SLVT) at the sink-weighted centre of its
   regions, and each sub-hub a branch buffer of its own beside the root, so that no region's
   clock goes up to a central hub and back down.
-* Sub-hub choice, a trial that the release flow leaves off (``CLOCK_HUB_CHOICE=1`` turns it
-  on; runs r14 and r15). Once the tree builder has built the regions' trees, each group's
+* Sub-hub choice by timing (runs r14, r15, r19, r20 and r22). Once the tree builder has
+  built the regions' trees, each group's
   sub-hub is chosen by timing: the group's top (branch repeaters, sub-hub, feeds) is built again with the
   sub-hub at each candidate, and the candidate whose latest sink arrives earliest on the
   placement estimate, with clock wires on M6, stays; the first place stays unless another is
@@ -1006,15 +1006,20 @@ have a top of their own, built by the tree hook by query of the placed sinks:
   about 14 ps each at SS) ahead of their first buffer, until the middles of all regions'
   arrival windows line up with the latest one, on the placement estimate with clock wires
   on M5. Nothing is added to the latest region.
-* Balance after global routing. The regions are measured again with global-route
-  parasitics, which see the router's layers and detours, and lined up by their latest
-  sinks. The target is the lowest latest arrival that every region can reach by taking out
-  its own delay buffers. Regions above it lose delay buffers until none is later than the
-  target, and regions below it gain them while they stay at or under it. Lining up the
-  middles instead left the widest regions (up to 56 ps of window) 10 to 28 ps past the
+* Balance after global routing. Every delay buffer of the tree stage is taken out, and the
+  sub-hubs are chosen again as above with global-route parasitics, which see the router's
+  layers and detours (the tree stage's estimate missed the routed regions by -15 to +19 ps in
+  r11), on each group's floor, the latest sink of its regions. The regions are then lined up
+  by their latest sinks with the latest region's as the target, in two passes that only add
+  delay buffers: the first adds one fewer than the tree stage's step asks for, the second
+  fills up with the step that each region's own first-pass buffers gave as routed (a long
+  chain's buffers give more than the step: r17, nine at 15.3 ps each, 12 ps past the
+  target). Lining up the window middles instead left the widest regions 10 to 28 ps past the
   target (r10). Setup, hold and slew are then repaired again, the slew with 40% in hand.
+  Release 1.0 (r16) kept r11's tree, which moved delay buffers on the estimate's step and
+  kept the sub-hubs at the sink-weighted centres (362.9 ps routed).
 * Clock nets are routed on M6 and M7 only, which carry about 40% less resistance per micron
-  than M4 and M5. The sub-hub choice trial estimates clock wires on M6; the tree-stage
+  than M4 and M5. The sub-hub choice estimates clock wires on M6; the tree-stage
   balance and its repairs take M5. The clock nets keep
   the default width and spacing: the double spacing that the tree builder gives its root nets
   stalled global routing on M6 and M7 in the central channel (r11).

@@ -235,6 +235,15 @@ parasitics before the tree and no repair after placement.
      - n/a
      - n/a
      - not read
+   * - `r24 <r24_routed_repair.rst>`_
+     - r22's routed database, flow/eco_route.tcl of c49b307, 4 threads
+     - routed repair (8 buffers, 224 nets routed again) and ECO; core insertion 339.8 ps; sign-off timing groups: slack passes, the transition miss stays (357.0 ps at SS)
+     - +2.98 after the ECO
+     - 0 after the ECO
+     - +1.38 after the ECO
+     - 0
+     - 0 router violations
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and
