@@ -37,17 +37,22 @@ check and the cell mix pass. The make run's own checks gave 6 passed and 2 faile
 two). The views were built from r16's database in a second clone beside the sign-off run; the
 make run's own views step had not ended when its record was written.
 
-Later commits leave the RTL, the constraints and the flow's stages up to routing as r16 built
-them. They change the records (runs/signoff.csv among them), the documents, the switch's duty
-attempts (tests/switch/duty), the power measurement per mode (scripts/mode_power.py), the
-sub-hub trial behind `CLOCK_HUB_CHOICE` (which the release flow leaves off), the routed ECO's
+Later commits leave the RTL and the constraints as r16 built them. Up to 8632c9d they change
+the records (runs/signoff.csv among them), the documents, the switch's duty attempts
+(tests/switch/duty), the power measurement per mode (scripts/mode_power.py), the routed ECO's
 logging and round guard (flow/eco.tcl), the stage dates by content (scripts/input_dates.py,
 runs/r23_stage_inputs.rst), the hand-off models calibrated on flat timing
 (scripts/views/calibrate.py, runs/model_calibration.rst), a macro-enable check in the scan
 shift simulation, and release 1.2's ECO in eco/ and its scripts. Release 1.0 rebuilds from its
-own commit. Run r22 built the hub-choice tree of r20 again from a clean clone and ran the new
-ECO on it: every clock line passes and the sign-off command's slack group passes, but one
-transition misses (runs/r14_hub_choice.rst, and Open items below).
+own commit. Commit c49b307 changes the flow's tree: the sub-hubs are chosen by timing, which
+r20 and r22 routed at 341.1 ps with every clock line passing (runs/r14_hub_choice.rst), and
+the routed repair (`make eco-route`) becomes a stage between the routed database and the swap
+ECO. Run r24 ran that repair on r22's routed database: it buffered ten nets but left r22's one
+transition miss (357.0 ps against 320), because the resizer judges a routed database by
+wire-load models; slack passes 66 of 66 (+2.98 ps setup, +1.38 ps hold) and the clock-tree
+report 11 of 11 (core 339.8 ps) (runs/r24_routed_repair.rst). Commit 416b576 gives the repair
+a buffer halfway along each such wire. Release 1.1's build, r25, has started (below); the
+table's figures are still r16's unless a row names another run.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
@@ -55,7 +60,7 @@ transition misses (runs/r14_hub_choice.rst, and Open items below).
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
 | setup at SS, TT and FF with OCV, extracted | 0 ps | worst +0.1 ps (func_hi, SS, u_chroma_decoder.beat_read_pointer[1] to extract_bits[2]); func_lo +164.5, scan_shift +206.7 ps at SS | r16 (signoff slack) |
 | hold at SS, TT and FF | 0 ps | worst +0.7 ps at FF in every mode (bank_write_word[214] into a luma bank) | r16 (signoff slack) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart; r22's hub-choice tree, not released: 341.1 and 341.4 ps, every clock line passes, one transition miss left | r16, r22, scripts/clock_tree_report.tcl (pending: clock_tree) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart; the hub-choice tree, now the flow's, not yet released: 339.8 and 340.0 ps after r24's repair and ECO, every clock line passes, one transition miss left | r16, r24, scripts/clock_tree_report.tcl (pending: clock_tree) |
 | clk_fab insertion | at most 350 ps | 337.5 ps | r16, scripts/clock_tree_report.tcl |
 | skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r16, scripts/clock_tree_report.tcl |
 | clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 53.1 ps) | r16 (signoff clocks) |
@@ -95,35 +100,36 @@ same database and stay listed in signoff/pending: the core-clock insertion (362.
 more memory than the machine's 47 GB at its peak, so it ran with a 40 GB swap file; three
 earlier starts were stopped, two of them by the out-of-memory killer.
 
+## Release 1.1 (in progress)
+
+Release 1.1 is to be the build r25: `make NUM_CORES=8 signoff` from a clean clone of c49b307
+with an empty build folder, started at 04:08 at the start of a session. Its results through
+the tree equal r22's byte for byte (3_place.odb, 4_cts.odb), and its detailed routing passed
+through r22's violation counts. The make was stopped during detailed routing, whose own make
+ran on, and started again on 416b576 once that ended: the commit changes only the routed
+repair, so by content (scripts/input_dates.py) nothing up to routing is made again. Beside its
+synthesis, placement, tree and global routing ran the trial r24 at 4 threads; its detailed
+routing had the machine to itself. The routed repair, the ECO, the sign-off run, the project's
+own checks and the views are still to come, and then the release run (`--release`), the drc
+group with two further seeds and the views' read-back; release 1.1 is declared only with
+those.
+
 ## Open items
 
-- The core tree misses its insertion limit: 362.9 ps (func_hi) and 362.3 ps (func_lo) against
-  350 ps in r16, as in r11, after 394.3 ps (r07), 450.1 ps (r08) and 364.0 ps (r09). Skew
-  passes (71.3 ps), and clk_fab's insertion passes (337.5 ps). The latest sink's branch runs
-  past its region to the north-west sub-hub, and the feed comes back (76 ps of sub-hub and
-  feed; runs/r11_latest_sinks.rst). Sub-hubs at the group corner (r12) gave 373.9 ps at
-  global route. Sub-hubs chosen by timing (r14, r15, r17; runs/r14_hub_choice.rst) gave 347.7,
-  348.8 and 357.2 ps at global route, where r11 read 361.8 ps: r17 measured a target of 345.3
-  ps, and a region's nine delay buffers overshot it by 12 ps. The balance now stops a buffer
-  short and fills up with each region's measured step. Its trial r19 put the core sinks at
-  288.7 to 345.8 ps at global route (clk_fab at 296.3 to 322.1 ps), under the limit there for
-  the first time; its repairs after the balance were stopped unfinished. None of these
-  trials has been routed, so the release flow keeps r11's tree and the choice stays behind
-  `CLOCK_HUB_CHOICE`. Trial r20 routed r19's tree: core insertion 341.1 ps (func_hi) and 341.4
-  ps (func_lo), skew 64.7 ps, clk_fab 317.1 ps, every clock limit met on a routed database.
-  Its setup is -20.47 ps before the ECO and -408.19 ps after it, whose cause has not been
-  read, so it is not the release database (runs/r14_hub_choice.rst). Run r22 built r20's
-  database again from a clean clone (`CLOCK_HUB_CHOICE=1 make eco`, 8 threads), pass for pass,
-  and its ECO, now with the round guard and a report of every round, made r20's six swaps and
-  ended at +2.02 ps of setup and +1.38 ps of hold. The sign-off command's timing groups on it
-  (`--only timing,clocks,electrical`) pass setup and hold in every mode and corner, and
-  scripts/clock_tree_report.tcl passes all 11 lines (core 341.1 ps, skew 64.7 ps). So the
-  swaps did not make r20's -408.19 ps; its report most likely read parasitics of another run
-  in its hand-run build folder, which can no longer be checked. One transition misses on
-  r22: the repeater wire19976 (BUFx6f SLVT) drives a 120 um wire to wire14824, 349.4 ps at SS
-  against 320. No threshold voltage mends it, so the routed repair (`make eco-route`) must
-  become a stage of the flow before the hub choice can be the release tree; it has not run
-  on r22, and the full sign-off run was not started on it.
+- The core tree misses its insertion limit on release 1.0: 362.9 ps (func_hi) and 362.3 ps
+  (func_lo) against 350 ps in r16, as in r11, after 394.3 ps (r07), 450.1 ps (r08) and 364.0
+  ps (r09); the latest sink's branch ran past its region to the north-west sub-hub and its
+  feed came back (runs/r11_latest_sinks.rst). Sub-hubs chosen by timing (r14 to r19 at global
+  route, runs/r14_hub_choice.rst) were routed in r20 and again from a clean clone in r22 at
+  341.1 ps with every clock limit met; r20's -408.19 ps after its ECO did not come back in
+  r22, whose ECO made the same six swaps and ended at +2.02 ps (its hand-run report most
+  likely read another run's parasitics, which can no longer be checked). Since c49b307 the
+  choice is the flow's tree, with no switch. One transition misses on that database: the
+  repeater wire19976 drives a 120 um wire to wire14824, 349.4 ps at SS in r22 and 357.0 ps in
+  r24 against 320, and no threshold voltage mends it. The routed repair of r24 did not find
+  it (runs/r24_routed_repair.rst); the long-wire buffer of 416b576 did, on a copy, and runs
+  first in r25. Until a routed database with the new tree passes the sign-off command and the
+  clock-tree report, the clock_tree row stays in signoff/pending.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
@@ -134,11 +140,11 @@ earlier starts were stopped, two of them by the out-of-memory killer.
   pulse-width checks pass in sign-off (366.7 ps at SS in func_hi).
 - Setup passes by 0.1 ps at SS in func_hi and hold by 0.7 ps at FF, so small changes of the
   tree move them.
-- Slew, setup and hold are repaired on the routed database by threshold-voltage swaps only
-  (flow/eco.tcl), and 11 hold endpoints have no cell to swap. `make eco-route`, which adds
-  buffers and routes the touched nets again, is not part of `make signoff`: its first trial on
-  r08 stopped in detailed routing on a pin without access point (DRT-1231), and its retry has
-  not run.
+- The routed repair (`make eco-route`, a stage of `make eco` since c49b307) routes the
+  touched nets again with the whole die's detailed routing passes: 1 h 24 min at 4 threads and
+  39.6 GB in r24 for 224 nets, about as much memory as the flow's own detailed routing, so it
+  cannot run beside that. Setup and hold after it are repaired by threshold-voltage swaps only
+  (flow/eco.tcl).
 - The two surviving mutants are proved equivalent under conditions at the return buffer's
   ports (63 words held a plane, 36 chroma words held and reserved, the clear order, resets of
   both sides together), which scripts/bench_assumptions.sh checks in every bench run. The
