@@ -244,6 +244,15 @@ parasitics before the tree and no repair after placement.
      - 0
      - 0 router violations
      - not read
+   * - `r25 <r25_release_build.rst>`_
+     - clean clone of c49b307, moved to 416b576 after detailed routing, 8 threads
+     - ECO; core insertion 339.8 ps; sign-off timing and electrical groups pass; full sign-off run not yet made
+     - -20.47 routed, +3.05 after the ECO
+     - -0.048 routed, 0 after the ECO
+     - +1.38 routed and after the ECO
+     - 0
+     - 0 router violations
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and

@@ -51,8 +51,11 @@ ECO. Run r24 ran that repair on r22's routed database: it buffered ten nets but 
 transition miss (357.0 ps against 320), because the resizer judges a routed database by
 wire-load models; slack passes 66 of 66 (+2.98 ps setup, +1.38 ps hold) and the clock-tree
 report 11 of 11 (core 339.8 ps) (runs/r24_routed_repair.rst). Commit 416b576 gives the repair
-a buffer halfway along each such wire. Release 1.1's build, r25, has started (below); the
-table's figures are still r16's unless a row names another run.
+a buffer halfway along each such wire. Release 1.1's build, r25 (below), reached its ECO
+database: the buffer took the miss away, and the sign-off command's timing and electrical
+groups pass on it (setup +3.05 ps, hold +1.38 ps, no transition over 320 ps), with the
+clock-tree report passing all 11 lines (core 339.8 ps). Its full sign-off run has not been
+made, so the table's figures are still r16's unless a row names another run.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
@@ -60,7 +63,7 @@ table's figures are still r16's unless a row names another run.
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
 | setup at SS, TT and FF with OCV, extracted | 0 ps | worst +0.1 ps (func_hi, SS, u_chroma_decoder.beat_read_pointer[1] to extract_bits[2]); func_lo +164.5, scan_shift +206.7 ps at SS | r16 (signoff slack) |
 | hold at SS, TT and FF | 0 ps | worst +0.7 ps at FF in every mode (bank_write_word[214] into a luma bank) | r16 (signoff slack) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart; the hub-choice tree, now the flow's, not yet released: 339.8 and 340.0 ps after r24's repair and ECO, every clock line passes, one transition miss left | r16, r24, scripts/clock_tree_report.tcl (pending: clock_tree) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart; the hub-choice tree, now the flow's, not yet released: 339.8 and 340.0 ps on r25's ECO database, every clock line passes, sign-off timing and electrical groups pass, full sign-off run not made | r16, r25, scripts/clock_tree_report.tcl (pending: clock_tree) |
 | clk_fab insertion | at most 350 ps | 337.5 ps | r16, scripts/clock_tree_report.tcl |
 | skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r16, scripts/clock_tree_report.tcl |
 | clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 53.1 ps) | r16 (signoff clocks) |
@@ -102,17 +105,23 @@ earlier starts were stopped, two of them by the out-of-memory killer.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 is to be the build r25: `make NUM_CORES=8 signoff` from a clean clone of c49b307
-with an empty build folder, started at 04:08 at the start of a session. Its results through
-the tree equal r22's byte for byte (3_place.odb, 4_cts.odb), and its detailed routing passed
-through r22's violation counts. The make was stopped during detailed routing, whose own make
-ran on, and started again on 416b576 once that ended: the commit changes only the routed
-repair, so by content (scripts/input_dates.py) nothing up to routing is made again. Beside its
-synthesis, placement, tree and global routing ran the trial r24 at 4 threads; its detailed
-routing had the machine to itself. The routed repair, the ECO, the sign-off run, the project's
-own checks and the views are still to come, and then the release run (`--release`), the drc
-group with two further seeds and the views' read-back; release 1.1 is declared only with
-those.
+Release 1.1 is to be the build r25 (runs/r25_release_build.rst): `make NUM_CORES=8 signoff`
+from a clean clone of c49b307 with an empty build folder, started at 04:08 at the start of a
+session. Its results through the tree equal r22's byte for byte, and its detailed routing
+passed through r22's violation counts. The make was stopped during detailed routing, whose
+own make ran on, and started again on 416b576 once that ended: the commit changes only the
+routed repair, so by content (scripts/input_dates.py) nothing up to routing was made again.
+The routed repair put one BUFx6f on r22's 120 um wire and the resizer eight more buffers
+(225 nets routed again, 41 min at 8 threads, 41.2 GB); the ECO made five setup swaps. The
+make was stopped again when its sign-off step began, because the full run could not end
+before the session's stop. On the ECO database: `signoff run --only timing,electrical`
+passes parasitics, electrical (19 of 19), slack (66 of 66: setup +3.05 ps at SS in func_hi,
+hold +1.38 ps at FF) and corners, and scripts/clock_tree_report.tcl passes 11 of 11 (core
+339.8 and 340.0 ps, modes 0.5 ps apart, clk_fab 317.2 ps, skew 63.4, 37.0 and 19.7 ps). Still
+to come on the same build: the full sign-off run and the project's own checks (`make
+signoff`, which resumes at that step), the views, the release run (`--release`), the drc
+group with two further seeds and the views' read-back. Release 1.1 is declared only with
+those, and the clock_tree row leaves signoff/pending only with SIGNOFF PASS.
 
 ## Open items
 
@@ -127,9 +136,9 @@ those.
   choice is the flow's tree, with no switch. One transition misses on that database: the
   repeater wire19976 drives a 120 um wire to wire14824, 349.4 ps at SS in r22 and 357.0 ps in
   r24 against 320, and no threshold voltage mends it. The routed repair of r24 did not find
-  it (runs/r24_routed_repair.rst); the long-wire buffer of 416b576 did, on a copy, and runs
-  first in r25. Until a routed database with the new tree passes the sign-off command and the
-  clock-tree report, the clock_tree row stays in signoff/pending.
+  it (runs/r24_routed_repair.rst); the long-wire buffer of 416b576 did, and on r25's ECO
+  database the sign-off command's timing and electrical groups and the clock-tree report pass.
+  Until the full sign-off run passes there, the clock_tree row stays in signoff/pending.
 - The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
   and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
