@@ -121,7 +121,10 @@ build/verify/signoff_r25_timing of the build folder), beside the clock-tree repo
     PASS  slack        66 of 66 items passed, 499 s
     PASS  corners      14 of 14 items passed, 499 s
 
-The transition miss of r22 and r24 is gone. Worst slack per mode from the slack group's
+The run's further sessions of the timing selection (one audit session a mode at SS) had not
+ended when this record was committed, 20 minutes after the four groups above, and the run had
+given no verdict line; it was stopped with the session. The transition miss of r22 and r24 is
+gone. Worst slack per mode from the slack group's
 sta.tsv files:
 
 .. list-table::
