@@ -626,13 +626,23 @@ that needs it is planned, not run. The findings are ranked by severity.
        capture access. The interface specification calls scan_en static and gives no such
        time.
      - medium
-     - The interface specification's Scan test section gives the least time from a scan_en
-       change to the next rising edge of clk_test. The flow constraints bound scan_en to the
-       26 enable pins by a maximum delay under that time, with its reason, in place of the
-       cut for those pins. The ECO script checks the slew and the load count (the flow's 64)
-       of the scan_en net that each gate joins, since no repair follows.
-     - the bound in the flow constraints, reported on the ECO database
-     - Planned, not run
+     - The interface specification's Scan test section gives scan_en a window: it changes
+       from 1.0 ns to 3.0 ns after a rising edge of clk_test, counted like the ports'
+       budgets. The flow constraints stay as the release built them; the ECO times scan_en in
+       a session of its own (flow/eco_timing.tcl, mode scan_enable): scan shift's constraints
+       with scan_en's case removed and that window as its input delay (eco/scan_enable.sdc),
+       so that setup and hold are checked to every SE pin and every macro enable, and the
+       transitions there too. flow/eco_cones.tcl gives a gate only a leaf net with fewer
+       than 64 loads, the flow's fanout limit, since no repair follows.
+     - the scan_enable session of flow/eco_enables.tcl, on the released and the ECO database
+     - Changed. The session ran alone on release 1.1's database (r25's ECO database). With
+       the window opening at 0 ns, as the other scan inputs' budget, it failed: hold -61.7 ps
+       at the SE pin of u_luma_rotation.u_line_reader.column_data[11], 37.5 ps from scan_en's
+       port, whose clock comes 82 ps after the mean arrival. With 1.0 to 3.0 ns it passed:
+       scan_en's worst setup +3,789.9 ps (an SE pin), worst hold +938.3 ps, 0 pins over their
+       transition limit; the enable pins of the release do not take scan_en. The 64-load guard
+       has not been seen to stop the script. Not run on the ECO database, which has not been
+       built
    * - 47
      - flow/eco_cones.tcl says that scan_en is taken from the nearest leaf of its buffer tree,
        to keep a load off the port. Its search also offers the port's own net and every net

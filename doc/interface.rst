@@ -276,11 +276,16 @@ South, clocks, resets and test
      - 1 each
      - asynchronous
      - active low
-   * - test_mode, scan_en
+   * - test_mode
      - in
-     - 1 each
+     - 1
      - static
      - 0 in func_hi and func_lo, 1 in scan_shift
+   * - scan_en
+     - in
+     - 1
+     - clk_test
+     - 0 in func_hi and func_lo; in scan_shift 1 while the chains shift and 0 for capture
    * - scan_in
      - in
      - 16
@@ -318,6 +323,9 @@ BUFx4_ASAP7_75t_R and every output drives 10 fF.
    * - all
      - scan_shift
      - 3.0 ns of clk_test
+   * - scan_en
+     - scan_shift, between shift and capture
+     - changes from 1.0 ns to 3.0 ns after a rising edge of clk_test (Scan test)
 
 Protocols
 =========
@@ -448,6 +456,13 @@ and from release 1.2 on every macro enable is held inactive, so shift neither re
 a bank or a return-buffer register file. With scan_en at 0, in capture and in the functional
 modes, the enables act as in the frozen RTL. What the macros hold after a pattern is given in
 the specification, Scan.
+
+The tester changes scan_en between shift and capture from 1.0 ns to 3.0 ns after a rising
+edge of clk_test, counted like the ports' budgets from the mean clock arrival at the port
+registers. The change then reaches every scan flop's SE pin, and from release 1.2 every macro
+enable, before the next rising edge, and none of them before the hold time of the edge at which
+it changed. A change closer to the edge may shift or capture a flop, or read or write a bank, in
+the wrong cycle. test_mode stays static through a test.
 
 Test leaves every scanned flop unknown, and the core's active configuration among them, which
 only power-on resets. A functional start after test therefore needs the power-on reset and

@@ -804,6 +804,12 @@ database. The frozen RTL does not contain the change.
 * Hold is repaired on the new nets alone. Clock nets keep their wires. After routing, every
   mode is timed at both corners with the extracted database, and a setup or hold miss stops
   the ECO.
+* No sign-off mode times a change of scan_en, since each holds it constant. The ECO times it
+  in a session of its own: scan shift's constraints with scan_en free and changing 1.0 to 3.0
+  ns after a rising edge of clk_test (``eco/scan_enable.sdc``, the interface specification's
+  Scan test), to every SE pin and every macro enable, with a check of the transitions there. A
+  gate takes scan_en only from a leaf net of its buffer tree with fewer than 64 loads, the
+  flow's fanout limit, since no repair follows the edit.
 
 The design is one flat level. Flat timing across a hierarchy, and the sharing of limits
 between levels, do not apply.

@@ -34,7 +34,8 @@ eco-enables: eco eco-synth
 
 $(ECO_ENABLES_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_RTL_RESULTS)/1_2_yosys.v \
                                     flow/eco_cones.py flow/eco_cones.tcl flow/eco_enables.tcl \
-                                    flow/eco_timing.tcl flow/pre_global_route.tcl constraints/*.sdc
+                                    flow/eco_timing.tcl flow/pre_global_route.tcl constraints/*.sdc \
+                                    eco/scan_enable.sdc
 	python3 flow/eco_cones.py $(ECO_RTL_RESULTS)/1_2_yosys.v $(ECO_ENABLES_RESULTS)/eco_cones.txt
 	$(ORFS) FLOW_VARIANT=eco_enables ECO_SOURCE_VARIANT=eco ECO_CONES=$(ECO_ENABLES_RESULTS)/eco_cones.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_enables.tcl RUN_LOG_NAME_STEM=6_0_eco_enables run

@@ -173,10 +173,19 @@ if {![llength $scan_leaves]} {
 }
 utl::info FLW 801 "ECO cones: [llength $scan_leaves] leaf nets of [llength $scan_tree] in the scan_en tree"
 
+# A leaf takes a gate only below the flow's fanout limit of 64 loads (the flow constraints), since
+# no repair follows the edit.
+proc input_loads {net} {
+  return [llength [lsearch -all -inline [lmap load [$net getITerms] {$load isInputSignal}] 1]]
+}
+
 proc nearest_scan_net {scan_leaves inst} {
   lassign [$inst getLocation] x y
   set best ""
   foreach net $scan_leaves {
+    if {[input_loads $net] >= 64} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -212,8 +221,11 @@ dict for {name pins} $cell_pins {
           utl::error FLW 797 "ECO cones: $name/$pin takes the port $argument"
         }
         lassign [nearest_scan_net $scan_leaves $inst] net distance
+        if {$net eq ""} {
+          utl::error FLW 803 "ECO cones: every leaf net of the scan_en tree has 64 loads"
+        }
         $iterm connect $net
-        set loads [llength [lsearch -all -inline [lmap load [$net getITerms] {$load isInputSignal}] 1]]
+        set loads [input_loads $net]
         utl::info FLW 802 [format "ECO cones: %s/%s on %s, %d loads, nearest load %.1f um away" \
           $name $pin [$net getName] $loads [ord::dbu_to_microns $distance]]
         continue

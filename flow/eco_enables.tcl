@@ -41,12 +41,12 @@ report_worst_slack -min
 
 # TIMING BY MODE
 # Each mode is timed in a session of its own (flow/eco_timing.tcl) with its constraints at both
-# corners, as sign-off does. The flow constraints of this session hold every mode at once and
+# corners, as sign-off does, and scan_en's changes in a session of scan shift with scan_en free. The flow constraints of this session hold every mode at once and
 # keep margins that sign-off does not, so they cannot judge a miss.
 proc time_modes {stage odb spef} {
   global flow_dir
   set missed {}
-  foreach mode {func_hi func_lo scan_shift} {
+  foreach mode {func_hi func_lo scan_shift scan_enable} {
     set log $::env(REPORTS_DIR)/6_0_eco_timing_${stage}_$mode.log
     set report $::env(REPORTS_DIR)/6_0_eco_timing_${stage}_$mode.rpt
     set failed [catch {exec env ECO_TIMING_MODE=$mode ECO_TIMING_ODB=$odb ECO_TIMING_SPEF=$spef \

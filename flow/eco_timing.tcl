@@ -36,7 +36,14 @@ foreach corner {slow fast} {
 # DESIGN
 read_db $odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The session scan_enable is scan shift with scan_en free and bounded by its port budget
+# (eco/scan_enable.sdc): no sign-off mode times a change of scan_en.
+if {$mode eq "scan_enable"} {
+  read_sdc constraints/scan_shift.sdc
+  read_sdc eco/scan_enable.sdc
+} else {
+  read_sdc constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -89,4 +96,21 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
 utl::info FLW 833 [format "ECO timing %s: worst setup %.2f ps, worst hold %.2f ps" $mode $setup $hold]
 if {$setup < 0 || $hold < 0} {
   utl::error FLW 834 "ECO timing $mode: setup or hold missed, paths in $report"
+}
+
+# SCAN ENABLE TRANSITIONS
+# No repair follows the edit, so the transition at the pins that scan_en reaches, the new gates
+# among them, is checked here, where scan_en is not a constant.
+if {$mode eq "scan_enable"} {
+  foreach {kind check} {max setup min hold} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $kind] 0]
+    utl::info FLW 837 [format "ECO timing %s: scan_en worst %s %.2f ps at %s" $mode $check \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  set violators [sta::max_slew_violation_count]
+  utl::info FLW 835 "ECO timing $mode: $violators pins over their transition limit"
+  if {$violators > 0} {
+    report_check_types -max_slew -violators >> $report
+    utl::error FLW 836 "ECO timing $mode: transitions over the limit, pins in $report"
+  }
 }
