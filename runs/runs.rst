@@ -246,7 +246,7 @@ parasitics before the tree and no repair after placement.
      - not read
    * - `r25 <r25_release_build.rst>`_
      - clean clone of c49b307, moved to 416b576 after detailed routing, 8 threads
-     - ECO; core insertion 339.8 ps; sign-off timing and electrical groups pass; full sign-off run not yet made
+     - ECO, release 1.1: SIGNOFF PASS in the sign-off run and the release run; core insertion 339.8 ps, clock-tree report 11 of 11; calibrated models read 1.0 ps under flat timing at every port
      - -20.47 routed, +3.05 after the ECO
      - -0.048 routed, 0 after the ECO
      - +1.38 routed and after the ECO

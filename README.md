@@ -9,85 +9,70 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Routed design, run r16](runs/r16_final.png)
+![Routed design, run r25](runs/r25_final.png)
 
-The picture is the ECO database of run r16, the release build (cells coloured by unit, fill
+The picture is the ECO database of run r25, release 1.1 (cells coloured by unit, fill
 and taps left out, macros grey).
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 4bf175a (synthesis: 86,737 cells, 11,074.9 um2;
-macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% and 1.2:1, see
-the specification's Floorplan section). One RTL change has followed it, 12341d6, which makes
-STATUS.WALKER_BUSY follow the interface specification (the reason is named in the commit).
+Release 1.1 (below) is the current release. RTL freeze is declared at commit 4bf175a
+(synthesis: 86,737 cells, 11,074.9 um2; macros 26,260.6 um2; core 285.66 x 238.14 um and die
+289.98 x 242.46 um at 54% and 1.2:1, see the specification's Floorplan section). One RTL change
+has followed it, 12341d6, which makes STATUS.WALKER_BUSY follow the interface specification
+(the reason is named in the commit).
 
-Run r16 (runs/r16_release.rst) is release 1.0 (below), not signed off: `make signoff` with
-`SIGNOFF_ARGS=--record` from a clean clone of d876f81 with an empty build folder, 8 threads.
-Every figure below is r16's unless the row says otherwise. Its sign-off run (`signoff run
-signoff/munia_pfe.toml -j 4 --record`, 2 h 32 min) gave **SIGNOFF PASS**: 28 groups passed,
-and frozen, antenna, rebuilt, levels, faults and record were not applicable (runs/signoff.csv
-holds its figures), and its release run (`--release`) passed as well. The design is still not signed off as a whole, because two of the
-project's own checks fail on the same database: the clock-tree report (core insertion 362.9
-ps against 350) and the routed switch test (low phase 437.7 ps against 454.5). Both stay in
-signoff/pending with their best figures and causes, each after more than three attempts: the
-tree after four routed attempts and five trials at global route, the switch's duty after
-three attempts and a fourth built into r16's netlist and parasitics, in which no chain of kit
-cells balanced it at every corner (runs/switch_duty.rst). Scan shift, the four-state reset
-check and the cell mix pass. The make run's own checks gave 6 passed and 2 failed (those
-two). The views were built from r16's database in a second clone beside the sign-off run; the
-make run's own views step had not ended when its record was written.
+Every figure below is run r25's (runs/r25_release_build.rst), the build of release 1.1, unless
+the row says otherwise: `make NUM_CORES=8 signoff` from a clean clone of c49b307 with an empty
+build folder, resumed on 416b576 after detailed routing (that commit changes only the routed
+repair), and resumed again in the next session on the same build folder. Its sign-off run
+(`signoff run signoff/munia_pfe.toml -j 4`) gave **SIGNOFF PASS** with 29 groups passed, and
+frozen, antenna, rebuilt, levels and faults not applicable; its release run (`--release`) gave
+**SIGNOFF PASS** as well. The clock-tree report passes every line (core insertion 339.8 ps), so
+the core-insertion miss of release 1.0 is closed. Two of the project's own checks fail on the
+release database and stay in signoff/pending with their figures: the routed switch test (low
+phase 437.5 ps against 454.5) and the scan shift simulation's macro-enable check (every SRAM
+and register-file enable changes while the chains shift), which release 1.2's ECO is to close.
+Four-state reset, the bench assumptions, the clock tree and the cell mix pass, and the 16
+chains shift end to end. runs/signoff.csv still holds r16's figures; r25's record group passes
+against it within 2%.
 
-Later commits leave the RTL and the constraints as r16 built them. Up to 8632c9d they change
-the records (runs/signoff.csv among them), the documents, the switch's duty attempts
-(tests/switch/duty), the power measurement per mode (scripts/mode_power.py), the routed ECO's
-logging and round guard (flow/eco.tcl), the stage dates by content (scripts/input_dates.py,
-runs/r23_stage_inputs.rst), the hand-off models calibrated on flat timing
-(scripts/views/calibrate.py, runs/model_calibration.rst), a macro-enable check in the scan
-shift simulation, and release 1.2's ECO in eco/ and its scripts. Release 1.0 rebuilds from its
-own commit. Commit c49b307 changes the flow's tree: the sub-hubs are chosen by timing, which
-r20 and r22 routed at 341.1 ps with every clock line passing (runs/r14_hub_choice.rst), and
-the routed repair (`make eco-route`) becomes a stage between the routed database and the swap
-ECO. Run r24 ran that repair on r22's routed database: it buffered ten nets but left r22's one
-transition miss (357.0 ps against 320), because the resizer judges a routed database by
-wire-load models; slack passes 66 of 66 (+2.98 ps setup, +1.38 ps hold) and the clock-tree
-report 11 of 11 (core 339.8 ps) (runs/r24_routed_repair.rst). Commit 416b576 gives the repair
-a buffer halfway along each such wire. Release 1.1's build, r25 (below), reached its ECO
-database: the buffer took the miss away, and the sign-off command's timing and electrical
-groups pass on it (setup +3.05 ps, hold +1.38 ps, no transition over 320 ps), with the
-clock-tree report passing all 11 lines (core 339.8 ps). Its full sign-off run has not been
-made, so the table's figures are still r16's unless a row names another run.
+Later commits leave the RTL, the constraints and the release flow as r25 built them: from
+f8cba4a on they change release 1.2's ECO scripts (eco/, flow/eco_*), the documents and the
+records. A fresh clone on r25's build folder finds every stage of release 1.1 up to date.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | r16 sign-off run (bench) |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | r25 sign-off run (bench) |
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
-| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +0.1 ps (func_hi, SS, u_chroma_decoder.beat_read_pointer[1] to extract_bits[2]); func_lo +164.5, scan_shift +206.7 ps at SS | r16 (signoff slack) |
-| hold at SS, TT and FF | 0 ps | worst +0.7 ps at FF in every mode (bank_write_word[214] into a luma bank) | r16 (signoff slack) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 362.9 and 362.3 ps, 0.5 ps apart; the hub-choice tree, now the flow's, not yet released: 339.8 and 340.0 ps on r25's ECO database, every clock line passes, sign-off timing and electrical groups pass, full sign-off run not made | r16, r25, scripts/clock_tree_report.tcl (pending: clock_tree) |
-| clk_fab insertion | at most 350 ps | 337.5 ps | r16, scripts/clock_tree_report.tcl |
-| skew per tree, every sink | at most 80 ps | core 71.3, clk_fab 45.3, clk_apb 20.0 ps | r16, scripts/clock_tree_report.tcl |
-| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 53.1 ps) | r16 (signoff clocks) |
-| power, func_hi workload at TT | no limit | 142.0 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r16 (signoff power) |
+| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.1 ps (func_hi, SS, u_luma_rotation.bank_write_word[84] into luma bank 4; an SRAM pin, estimate); func_lo +127.1, scan_shift +188.8 ps at SS | r25 (signoff slack) |
+| hold at SS, TT and FF | 0 ps | worst +1.4 ps at FF in every mode (u_walker.u_chroma.read_select[24] to u_walker.u_luma.u_payload_walk.operand[27]) | r25 (signoff slack) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 339.8 and 340.0 ps, 0.5 ps apart (release 1.0, r16: 362.9 and 362.3 ps) | r25, scripts/clock_tree_report.tcl |
+| clk_fab insertion | at most 350 ps | 317.2 ps | r25, scripts/clock_tree_report.tcl |
+| skew per tree, every sink | at most 80 ps | core 63.4, clk_fab 37.0, clk_apb 19.7 ps | r25, scripts/clock_tree_report.tcl |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 52.3 ps) | r25 (signoff clocks) |
+| power, func_hi workload at TT | no limit | 141.9 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r25 (signoff power) |
 | power per mode at TT, Liberty alone | no limit | func_hi frame 91.3 mW, func_lo 55.3 mW, scan_shift 15.3 mW (random fill); macros 48.8, 29.5 and 6.3 mW of them (estimates) | r16, scripts/mode_power.py (runs/r16_mode_power.rst) |
-| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF | r16 (signoff electrical) |
-| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r16 (signoff ir) |
-| routing, LVS, parasitics | pass | pass (0 router violations, 824,782 um) | r16 (signoff routing, lvs, parasitics) |
-| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows; 104,323 markers in 19 classes that stock blocks break too, not judged) | r16 (signoff drc) |
-| clock-domain crossings | every crossing listed | pass | r16 (signoff crossings) |
-| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.02%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r16, scripts/cell_mix.py |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r16 |
-| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 standard cells and 13 macros synthesized; 90,723 standard cells routed | r16 (signoff size; synthesis report) |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.7 ps (SS), 446.75 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 switches, no pixel lost); worst pulse-width slack at register clock pins in sign-off 366.7 ps (func_hi, SS) and 411.9 ps (func_lo, SS); the OR3 output itself has no width check | r16 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end | r16, scripts/scan_shift_sim.py |
-| no unknown control output after reset | none | pass | r16, scripts/reset_xcheck.py |
-| SLVT share | at most 35% | 6.5% | r16, scripts/cell_mix.py |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r16 sign-off run (coverage, mutants) |
-| equivalence, final against synthesized | proved | proved | r16 (signoff equiv) |
+| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF (no transition over 320 ps) | r25 (signoff electrical) |
+| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r25 (signoff ir) |
+| routing, LVS, parasitics | pass | pass (0 router violations, 833,127 um) | r25 (signoff routing, lvs, parasitics) |
+| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows, and 0 on each of two further draws, seeds 2 and 3; 102,951 to 104,206 markers in 18 rules that stock blocks break too, not judged) | r25 (signoff drc, --seed 2, --seed 3) |
+| clock-domain crossings | every crossing listed | pass | r25 (signoff crossings) |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.02%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r25, scripts/cell_mix.py |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r25 |
+| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 standard cells and 13 macros synthesized; 90,597 standard cells placed | r25 (signoff size; synthesis report) |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.5 ps (SS), 446.8 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r25, r16 (tests/switch, pending: switch_routed) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures), to be closed by release 1.2 | r25, scripts/scan_shift_sim.py (pending: scan_shift) |
+| no unknown control output after reset | none | pass (181 checks) | r25, scripts/reset_xcheck.py |
+| SLVT share | at most 35% | 6.5% | r25, scripts/cell_mix.py |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r25 sign-off run (coverage, mutants) |
+| equivalence, final against synthesized | proved | proved | r25 (signoff equiv) |
 
-The hand-off views (`make views`) build from r16's ECO database with no failure: the plain SDC
+The hand-off views (`make views`) build from r25's ECO database with no failure: the plain SDC
 reads alone and gives the project's slack at SS in every mode, the insertion delay file equals
-the clock-tree report, and the Liberty models read 2 to 48 ps more setup slack at the
-functional ports than flat timing (doc/integration.rst).
+the clock-tree report, and the calibrated Liberty models read exactly 1.0 ps less slack than
+flat timing at every functional port, reset and scan pin, in setup and hold at SS and FF
+(doc/integration.rst).
 
 ## Release 1.0
 
@@ -103,52 +88,48 @@ same database and stay listed in signoff/pending: the core-clock insertion (362.
 more memory than the machine's 47 GB at its peak, so it ran with a 40 GB swap file; three
 earlier starts were stopped, two of them by the out-of-memory killer.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 is to be the build r25 (runs/r25_release_build.rst): `make NUM_CORES=8 signoff`
-from a clean clone of c49b307 with an empty build folder, started at 04:08 at the start of a
-session. Its results through the tree equal r22's byte for byte, and its detailed routing
-passed through r22's violation counts. The make was stopped during detailed routing, whose
-own make ran on, and started again on 416b576 once that ended: the commit changes only the
-routed repair, so by content (scripts/input_dates.py) nothing up to routing was made again.
-The routed repair put one BUFx6f on r22's 120 um wire and the resizer eight more buffers
-(225 nets routed again, 41 min at 8 threads, 41.2 GB); the ECO made five setup swaps. The
-make was stopped again when its sign-off step began, because the full run could not end
-before the session's stop. On the ECO database: `signoff run --only timing,electrical`
-passes parasitics, electrical (19 of 19), slack (66 of 66: setup +3.05 ps at SS in func_hi,
-hold +1.38 ps at FF) and corners, and scripts/clock_tree_report.tcl passes 11 of 11 (core
-339.8 and 340.0 ps, modes 0.5 ps apart, clk_fab 317.2 ps, skew 63.4, 37.0 and 19.7 ps). Still
-to come on the same build: the full sign-off run and the project's own checks (`make
-signoff`, which resumes at that step), the views, the release run (`--release`), the drc
-group with two further seeds and the views' read-back. Release 1.1 is declared only with
-those, and the clock_tree row leaves signoff/pending only with SIGNOFF PASS.
+Release 1.1 is r25 (runs/r25_release_build.rst), on the flow of commit 416b576 (hub choice as
+the flow's tree since c49b307, the routed repair with its long-wire buffer), declared in the
+commit that adds this section; the flow, RTL and constraints are unchanged from 416b576 to
+that commit. `make NUM_CORES=8 signoff` from a clean clone of c49b307 with an empty build
+folder, started at the start of a session, resumed on 416b576 after detailed routing, and
+resumed again at its sign-off step in the next session on the same build folder, with nothing
+made again by content. Its GDS, LEF, calibrated Liberty models, netlist, SPEF, plain SDC and
+insertion file come from `make views` on that build.
+
+- Sign-off run (`-j 4`, 99 min): **SIGNOFF PASS**, 29 groups passed.
+- Release run, `signoff run signoff/munia_pfe.toml --release -j 6 --out build/signoff_release`
+  on the same build (99 min, no swap): **SIGNOFF PASS**, 29 groups passed.
+- drc with `--seed 2` and `--seed 3`, each with its own --out: 145 of 725 windows judged in
+  each, 0 violations, drc passes (SIGNOFF PARTIAL, as a selection is no sign-off).
+- Clock-tree report 11 of 11 (core 339.8 and 340.0 ps against 350); the clock_tree row has
+  left signoff/pending.
+- Views: 0 failures; calibrated models 1.0 ps under flat timing at every port; insertion file
+  equal to the clock-tree report.
+- Own checks failing, listed in signoff/pending: the routed switch test (437.5 ps at SS) and
+  the scan shift simulation's macro-enable check.
+
+Against release 1.0 (r16): core insertion 362.9 to 339.8 ps, clk_fab 337.5 to 317.2 ps, core
+skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 824,782 to
+833,127 um; the models now have no optimistic port.
 
 ## Open items
 
-- The core tree misses its insertion limit on release 1.0: 362.9 ps (func_hi) and 362.3 ps
-  (func_lo) against 350 ps in r16, as in r11, after 394.3 ps (r07), 450.1 ps (r08) and 364.0
-  ps (r09); the latest sink's branch ran past its region to the north-west sub-hub and its
-  feed came back (runs/r11_latest_sinks.rst). Sub-hubs chosen by timing (r14 to r19 at global
-  route, runs/r14_hub_choice.rst) were routed in r20 and again from a clean clone in r22 at
-  341.1 ps with every clock limit met; r20's -408.19 ps after its ECO did not come back in
-  r22, whose ECO made the same six swaps and ended at +2.02 ps (its hand-run report most
-  likely read another run's parasitics, which can no longer be checked). Since c49b307 the
-  choice is the flow's tree, with no switch. One transition misses on that database: the
-  repeater wire19976 drives a 120 um wire to wire14824, 349.4 ps at SS in r22 and 357.0 ps in
-  r24 against 320, and no threshold voltage mends it. The routed repair of r24 did not find
-  it (runs/r24_routed_repair.rst); the long-wire buffer of 416b576 did, and on r25's ECO
-  database the sign-off command's timing and electrical groups and the clock-tree report pass.
-  Until the full sign-off run passes there, the clock_tree row stays in signoff/pending.
-- The routed switch test fails: every clk_disp low phase at the switch output is 437.7 ps at SS
-  and 446.75 ps at FF against 454.5 ps (r16, as r07 to r11). The test's source runs at exactly
+- The core tree met its limits only from release 1.1 on (339.8 ps); release 1.0 stays at
+  362.9 ps. The history of the attempts is in runs/r11_latest_sinks.rst,
+  runs/r14_hub_choice.rst, runs/r24_routed_repair.rst and runs/r25_release_build.rst.
+- The routed switch test fails: every clk_disp low phase at the switch output is 437.5 ps at SS
+  and 446.8 ps at FF against 454.5 ps (r25; 437.7 and 446.75 ps in r16, as r07 to r11). The test's source runs at exactly
   454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
   corner. The OR3 gives 15.0 of the 17.0 ps at SS. Three attempts and a fourth, built into r16's
   netlist and parasitics and run through the same bench, all miss: NOR3x1 RVT with INVx2 by
   0.11 ps at SS and 0.54 ps at FF, the all-SLVT NOR3 and NAND3 chains by 1.1 to 2.5 ps, and each
   adds 7.8 to 17.0 ps of core insertion (runs/switch_duty.rst). No cell is changed. The flops'
   pulse-width checks pass in sign-off (366.7 ps at SS in func_hi).
-- Setup passes by 0.1 ps at SS in func_hi and hold by 0.7 ps at FF, so small changes of the
-  tree move them.
+- Setup passes by 3.1 ps at SS in func_hi (at an SRAM pin, whose timing view is typical only)
+  and hold by 1.4 ps at FF, so small changes of the tree move them.
 - The routed repair (`make eco-route`, a stage of `make eco` since c49b307) routes the
   touched nets again with the whole die's detailed routing passes: 1 h 24 min at 4 threads and
   39.6 GB in r24 for 224 nets, about as much memory as the flow's own detailed routing, so it
@@ -167,8 +148,8 @@ those, and the clock_tree row leaves signoff/pending only with SIGNOFF PASS.
   port, reset and scan pin read exactly 1.0 ps less slack in the calibrated pairs than in
   flat timing, in setup and hold at SS and FF (0 failures; the raw models fail 3,682 port
   checks), and the insertion file equals the clock-tree report (runs/model_calibration.rst).
-  No release carries these models yet.
-- Sign-off's 142.0 mW counts the macros twice: the kit's macro views charge 48.5 mW at their
+  Release 1.1 carries these models, with the same read-back on r25.
+- Sign-off's 141.9 mW (r25) counts the macros twice: the kit's macro views charge 48.5 mW at their
   clock pins, and the macro table of the sign-off limits adds the specification's 53 mW, which is
   the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the 53 mW out.
   Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
@@ -180,10 +161,14 @@ those, and the clock_tree row leaves signoff/pending only with SIGNOFF PASS.
   capture patterns and the macros' contents, so it fails on the release database until the
   ECO's database is built (signoff/pending). On run r22's placed database it fails 91 checks
   (every enable pin toggles and every memory changes in shift), and with the ECO's gates put
-  in it passes all 118; the chains shift in both. The ECO's script and sign-off configuration
-  have been tried on copies of run r22's placed and global-routed databases without detailed
-  routing (the design review, section Release 1.2 macro enable ECO). Its routed database has
-  not been built, and `make signoff-eco` has not run.
+  in it passes all 118; the chains shift in both. On release 1.1's database it fails the
+  same 91 checks. The ECO's script and sign-off configuration have been tried on copies of
+  run r22's placed and global-routed databases without detailed routing (the design review,
+  section Release 1.2 macro enable ECO). Since f8cba4a the ECO also times scan_en between
+  shift and capture (the interface specification's Scan test window, 1.0 to 3.0 ns after a
+  rising edge of clk_test); on release 1.1's database that session passes (scan_en setup
+  +3,789.9 ps, hold +938.3 ps at the SE pins). The ECO's routed database has not been built,
+  and `make signoff-eco` has not run.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
