@@ -687,5 +687,10 @@ that needs it is planned, not run. The findings are ranked by severity.
        cells, the hold cells and the cells beside each new gate.
      - that trial's record
      - r22 has a row in the runs table and a record; the edit's trials on copies of its
-       placed and global-route databases have a record of their own. Not run on r16's or any
-       routed database
+       placed and global-route databases have a record of their own. The edit then ran on
+       release 1.1's routed database (make eco-enables, run r26): 25 gates and 25 nets added,
+       26 macro pins moved, 37 gates swept (the 25 of synthesis and placement and 12 hold
+       buffers of the old enable paths, now listed in the ECO configuration's [frozen]
+       exceptions), 17 hold buffers on the new nets, 228 release cells within 1 um of a new
+       one, 232 nets to route again and 8 clock nets kept (runs/r26_enable_eco.rst). It was
+       not run on r16's database

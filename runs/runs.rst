@@ -253,6 +253,15 @@ parasitics before the tree and no repair after placement.
      - 0
      - 0 router violations
      - not read
+   * - `r26 <r26_enable_eco.rst>`_
+     - f8cba4a on release 1.1's build folder, 8 threads
+     - release 1.2 macro enable ECO: edit (25 gates, 37 swept, 17 hold buffers), 232 nets routed again, func_hi timed; stopped before the other modes, the final report and GDS
+     - +3.04 after routing (func_hi)
+     - 0
+     - +1.38 (func_hi)
+     - 0
+     - 0 router violations
+     - not read
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and

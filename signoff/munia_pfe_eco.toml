@@ -15,9 +15,9 @@ gds = "build/flow/results/asap7/munia_pfe/$variant/6_final.gds"
 # Only the macro enables may change. The 13 macros take new gates on their enable pins, the gates
 # and their hold buffers are added, and the old drivers of the enables are swept. The 25 swept
 # gates listed come from synthesis and placement, whose names every build repeats. The routed
-# release also has hold buffers on the old enable paths (12 on run r22's global-routed database),
-# named by its own hold repair: the sweep logs them (FLW-0799), and netlist and placement fail
-# until they are listed here.
+# release also has hold buffers on the old enable paths, named by its own hold repair: the sweep
+# logged these 12 (FLW-0799) on release 1.1's database (run r25), and a build whose hold repair
+# names them otherwise fails netlist and placement until they are listed here.
 [frozen]
 start = "build/flow/results/asap7/munia_pfe/$release/6_final.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -35,6 +35,8 @@ except = [
   "_085771_", "_085772_", "_085773_", "_085774_", "_085775_", "_085776_", "_085777_", "_085778_",
   "_085779_", "_085780_",
   "place12049", "place12050", "place13370", "place13371", "place13864", "place13865", "place14250",
+  "hold16703", "hold16752", "hold16769", "hold16803", "hold16874", "hold16878", "hold16927",
+  "hold17005", "hold17068", "hold17096", "hold17157", "hold17764",
 ]
 reason = "release 1.2 holds every macro enable inactive while scan_en is 1: each bank's ce_in and we_in and the register files' wen_in and ren_in now come from new gates that take scan_en, and the gates that drove them before are removed"
 

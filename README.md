@@ -167,14 +167,17 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   section Release 1.2 macro enable ECO). Since f8cba4a the ECO also times scan_en between
   shift and capture (the interface specification's Scan test window, 1.0 to 3.0 ns after a
   rising edge of clk_test); on release 1.1's database that session passes (scan_en setup
-  +3,789.9 ps, hold +938.3 ps at the SE pins). The ECO's routed database has not been built,
-  and `make signoff-eco` has not run.
+  +3,789.9 ps, hold +938.3 ps at the SE pins). Run r26 made the edit on release 1.1's routed
+  database (25 gates, 37 swept, 17 hold buffers, 232 nets to route again;
+  runs/r26_enable_eco.rst), but its detailed routing was stopped unfinished at the session's
+  end, so the ECO's routed database has not been built, and `make signoff-eco` has not run.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on a clean clone of b00d3f6 with an empty HOME in 33 minutes, beside
-  r22's global routing; 41.3 minutes on 21e0685 beside the release run, and 23.6 minutes alone
-  on 8a9aeb5, against an aim of 20 minutes.
+- CI passed 10 of 10 on a clean clone of f3293a4 with an empty HOME in 31.3 minutes, beside
+  release 1.2's ECO routing (r26); earlier 33 minutes on b00d3f6 beside r22's global routing
+  and 23.6 minutes alone on 8a9aeb5, against an aim of 20 minutes. Later commits change only
+  the ECO's sign-off configuration, documents and records, which CI does not read.
 
 ## Layout of the repository
 
@@ -210,7 +213,7 @@ downloaded.
 | `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database (threshold-voltage swaps) |
 | `make eco-route` | slew, capacitance and hold repair on the routed database with the touched nets routed again (flow variant reroute); a stage of `make eco` and `make signoff` |
 | `make eco-rtl`, `make eco-synth` | the release 1.2 ECO's RTL: rtl/ copied to build/eco/rtl with the patches in eco/ applied, and its synthesis as the flow variant eco_rtl |
-| `make eco-enables` | the release 1.2 ECO on the released database (flow/eco_enables.tcl, flow variant eco_enables): the patched synthesis's gates, hold repair on the new nets only, the touched nets routed again, and every mode timed after routing (flow/eco_timing.tcl), which stops the ECO on a miss; not yet run on a routed database |
+| `make eco-enables` | the release 1.2 ECO on the released database (flow/eco_enables.tcl, flow variant eco_enables): the patched synthesis's gates, hold repair on the new nets only, the touched nets routed again, and every mode timed after routing (flow/eco_timing.tcl), which stops the ECO on a miss; run r26 on release 1.1's database stopped during detailed routing |
 | `make signoff-eco` | the ECO database judged by signoff/munia_pfe_eco.toml, the scan shift simulation and the clock-tree report; not yet run |
 | `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh) and the hand-off views, about 6 hours on 8 threads (r16); `make signoff-eco` joins it with release 1.2; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF (a max and a min model each, calibrated on flat timing), insertion delay, and their read-back, which fails on any port where a model is optimistic (doc/integration.rst) |
