@@ -12,8 +12,8 @@ module munia_pfe #(
   input  logic         rst_fab_n,
   input  logic         rst_apb_n,
   input  logic         test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out,
@@ -517,6 +517,7 @@ module munia_pfe #(
   );
 
   pfe_return_buffer u_return_buffer (
+    .scan_en           (scan_en),
     .wr_clk            (clk_fab_tree),
     .wr_rst_n          (fab_queue_rst_n),
     .wr_clear          (queue_clear),
@@ -586,6 +587,7 @@ module munia_pfe #(
   ) u_luma_rotation (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .frame_run           (frame_run),
     .cfg_rot             (cfg_rot),
     .cfg_flip_h          (cfg_flip_h),
@@ -620,6 +622,7 @@ module munia_pfe #(
   ) u_chroma_rotation (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .frame_run           (frame_run),
     .cfg_rot             (cfg_rot),
     .cfg_flip_h          (cfg_flip_h),
@@ -713,7 +716,8 @@ module munia_pfe #(
 
   // SCAN
   // Chains are stitched after synthesis, so scan_out is only a placeholder
-  // here and scan_in and scan_en have no reader in the RTL.
+  // here and scan_in has no reader in the RTL. scan_en holds the macro
+  // enables off in the rotation and return buffers.
   assign scan_out = 16'd0;
 
 endmodule

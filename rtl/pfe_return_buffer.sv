@@ -1,5 +1,7 @@
 // Return buffer holding the luma and chroma beat queues between clk_fab and the core clock.
 module pfe_return_buffer (
+  input  logic         scan_en,
+
   // WRITE SIDE
   input  logic         wr_clk,
   input  logic         wr_rst_n,
@@ -36,6 +38,7 @@ module pfe_return_buffer (
   logic         write_enable;
   logic [6:0]   write_address;
   logic         read_enable;
+  logic         macro_read_enable;
   logic [6:0]   read_address;
   logic [255:0] read_data;
 
@@ -48,14 +51,19 @@ module pfe_return_buffer (
       .wr_address (write_address),
       .wr_data    (wr_data[64*k +: 64]),
       .rd_clk     (rd_clk),
-      .rd_enable  (read_enable),
+      .rd_enable  (macro_read_enable),
       .rd_address (read_address),
       .rd_data    (read_data[64*k +: 64])
     );
   end
 
+  // SHIFT HOLD
+  // Both enables come from scan flops or their logic, so they are held off while the chains
+  // shift. One gate each serves all four register files.
+  assign write_enable      = wr_valid & ~scan_en;
+  assign macro_read_enable = read_enable & ~scan_en;
+
   // WRITE POINTERS
-  assign write_enable  = wr_valid;
   assign write_address = {wr_plane, (wr_plane ? write_pointer[1][5:0] : write_pointer[0][5:0])};
 
   for (genvar p = 0; p < 2; p++) begin : g_write

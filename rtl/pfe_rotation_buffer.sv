@@ -5,6 +5,7 @@ module pfe_rotation_buffer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                frame_run,
   input  logic [1:0]          cfg_rot,
   input  logic                cfg_flip_h,
@@ -109,6 +110,8 @@ module pfe_rotation_buffer #(
   logic [BANKS-1:0] write_hit;
   logic [BANKS-1:0] bank_ce;
   logic [BANKS-1:0] bank_we;
+  logic [BANKS-1:0] bank_ce_pin;
+  logic [BANKS-1:0] bank_we_pin;
   logic [7:0]       bank_address [BANKS];
   logic [239:0]     bank_write_word;
 
@@ -141,12 +144,17 @@ module pfe_rotation_buffer #(
     end
   end
 
+  // The enable flops are scan flops, so the banks would be read and written at random while the
+  // chains shift. The enables are held off while scan_en is high and act as before in capture.
+  assign bank_ce_pin = bank_ce & ~{BANKS{scan_en}};
+  assign bank_we_pin = bank_we & ~{BANKS{scan_en}};
+
   // BANKS
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     pfe_sram_256x256 u_sram (
       .clk     (clk),
-      .ce_in   (bank_ce[bank]),
-      .we_in   (bank_we[bank]),
+      .ce_in   (bank_ce_pin[bank]),
+      .we_in   (bank_we_pin[bank]),
       .addr_in (bank_address[bank]),
       .wd_in   ({16'd0, bank_write_word}),
       .rd_out  (bank_data[bank])
