@@ -6,6 +6,7 @@
     "rtl/pfe_clock_or.sv",
     "rtl/pfe_clock_switch.sv",
     "rtl/pfe_desc_fifo.sv",
+    "rtl/pfe_event_toggle.sv",
     "rtl/pfe_frame_ctrl.sv",
     "rtl/pfe_line_reader.sv",
     "rtl/pfe_output.sv",

@@ -233,6 +233,7 @@ module munia_pfe #(
   logic         starved;
   logic [4:0]   core_event_toggle;
   logic [1:0]   fab_event_toggle;
+  logic [6:0]   event_seen;
   logic [15:0]  late_lines_gray;
   logic [15:0]  resyncs_gray;
 
@@ -350,6 +351,7 @@ module munia_pfe #(
     .lp_on             (lp_on),
     .core_event_toggle (core_event_toggle),
     .fab_event_toggle  (fab_event_toggle),
+    .event_seen        (event_seen),
     .late_lines_gray   (late_lines_gray),
     .resyncs_gray      (resyncs_gray)
   );
@@ -415,6 +417,7 @@ module munia_pfe #(
     .late_line        (late_line),
     .starved          (starved),
     .event_toggle     (core_event_toggle),
+    .event_seen       (event_seen[4:0]),
     .late_lines_gray  (late_lines_gray),
     .resyncs_gray     (resyncs_gray)
   );
@@ -476,14 +479,17 @@ module munia_pfe #(
   assign m_axi_arcache = 4'b0011;
   assign m_axi_arprot  = 3'd0;
 
-  // Fab event toggles, kept through a fab reset like the core's
-  always_ff @(posedge clk_fab_tree) begin
-    if (!fab_por_rst_n) begin
-      fab_event_toggle <= 2'b00;
-    end else if (fab_rst_n) begin
-      fab_event_toggle <= fab_event_toggle ^ {axi_error, bad_header};
-    end
-  end
+  // Fab events
+  pfe_event_toggle #(
+    .WIDTH (2)
+  ) u_fab_events (
+    .clk         (clk_fab_tree),
+    .rst_n       (fab_rst_n),
+    .por_rst_n   (fab_por_rst_n),
+    .event_in    ({axi_error, bad_header}),
+    .toggle_seen (event_seen[6:5]),
+    .toggle      (fab_event_toggle)
+  );
 
   // QUEUES
   pfe_desc_fifo u_luma_desc_fifo (

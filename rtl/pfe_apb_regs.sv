@@ -48,6 +48,7 @@ module pfe_apb_regs (
   input  logic        lp_on,              // clk_lp
   input  logic [4:0]  core_event_toggle,  // frame done, late line, resync, bad window, mode done
   input  logic [1:0]  fab_event_toggle,   // bad header, AXI error
+  output logic [6:0]  event_seen,         // toggles as registered here, back to their sources
   input  logic [15:0] late_lines_gray,
   input  logic [15:0] resyncs_gray
 );
@@ -261,18 +262,20 @@ module pfe_apb_regs (
   end
 
   // Read data and error are registered in the setup phase, so the access
-  // phase drives flop outputs with no wait state.
+  // phase drives flop outputs with no wait state. A setup phase while the
+  // APB reset synchronizer still holds is loaded too, because its access
+  // waits for pready and then completes with these flops.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data_q   <= 32'd0;
-      slave_error_q <= 1'b0;
-    end else if (setup_phase) begin
+    if (setup_phase) begin
       read_data_q   <= read_value;
       slave_error_q <= ~mapped;
+    end else if (!por_rst_n) begin
+      read_data_q   <= 32'd0;
+      slave_error_q <= 1'b0;
     end
   end
 
-  assign prdata  = read_data_q;
+  assign prdata  = read_data_q & {32{rst_n}};
   assign pready  = rst_n;
   assign pslverr = slave_error_q & rst_n;
 
@@ -440,6 +443,7 @@ module pfe_apb_regs (
   end
 
   assign toggle_event = toggle_sync ^ toggle_seen_q;
+  assign event_seen   = toggle_seen_q;
 
   always_comb begin
     irq_event                   = '0;

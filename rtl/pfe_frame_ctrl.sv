@@ -75,6 +75,7 @@ module pfe_frame_ctrl (
 
   // Status and events
   output logic [4:0]  event_toggle,       // frame done, late line, resync, bad window, mode done
+  input  logic [4:0]  event_seen,         // APB domain, raw
   output logic [15:0] late_lines_gray,
   output logic [15:0] resyncs_gray
 );
@@ -120,7 +121,6 @@ module pfe_frame_ctrl (
   logic        dropped;
   logic        missed;
   logic [4:0]  frame_event;
-  logic [4:0]  toggle_q;
 
   logic [15:0] late_count_q;
   logic [15:0] late_gray_q;
@@ -279,7 +279,8 @@ module pfe_frame_ctrl (
 
   assign stop_writes = stop_writes_q;
 
-  assign line_strobe = line_start_q & mixer_match & ((state_q == StateRun) | opening);
+  // A line strobe that comes with a dropping frame start belongs to the next frame
+  assign line_strobe = line_start_q & mixer_match & (((state_q == StateRun) & ~frame_start_seen) | opening);
 
   // MODE HANDSHAKE
   // The acknowledge rises only while no frame is open and falls once the
@@ -388,16 +389,16 @@ module pfe_frame_ctrl (
   assign frame_event[3] = copied_q & ~window_ok;
   assign frame_event[4] = mode_done_event;
 
-  // Toggles survive a core reset, so the APB side sees no false event
-  always_ff @(posedge clk) begin
-    if (!por_rst_n) begin
-      toggle_q <= '0;
-    end else if (rst_n) begin
-      toggle_q <= toggle_q ^ frame_event;
-    end
-  end
-
-  assign event_toggle = toggle_q;
+  pfe_event_toggle #(
+    .WIDTH (5)
+  ) u_events (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .por_rst_n   (por_rst_n),
+    .event_in    (frame_event),
+    .toggle_seen (event_seen),
+    .toggle      (event_toggle)
+  );
 
   // Gray counters, one bit changes per increment
   always_ff @(posedge clk) begin

@@ -42,6 +42,9 @@ module pfe_output (
   logic        line_end;
   logic        line_continues;
   logic [1:0]  skid_count;
+  logic        first_due;            // a line is due and its first pair has not passed
+  logic        first_waiting;
+  logic        port_covered;         // pairs already past the gate fill the port's next cycle
 
   assign strobe = line_strobe && lines_remain;
   assign line_start = strobe && !line_open;
@@ -61,6 +64,7 @@ module pfe_output (
       lines_owed <= 12'd0;
       line_open <= 1'b0;
       line_begin <= 1'b0;
+      first_waiting <= 1'b0;
       late_line <= 1'b0;
     end else begin
       lines_strobed <= next_lines_strobed;
@@ -68,13 +72,16 @@ module pfe_output (
       lines_owed <= lines_owed + {11'd0, strobe && line_open} - {11'd0, line_end && line_continues};
       line_open <= (line_open || line_start) && !(line_end && !line_continues);
       line_begin <= line_end && line_continues;
-      late_line <= (line_start || line_begin) && !pair_valid;
+      first_waiting <= first_due && !pass && port_covered;
+      late_line <= first_due && !pass && !port_covered;
     end
   end
 
+  assign first_due = line_start || line_begin || first_waiting;
+
   // SKID BUFFER
-  // px_ready reaches only the output register's load and this buffer, so that the gate and
-  // everything behind it stay clear of the port's input delay.
+  // px_ready reaches only the output register's load, this buffer and the late-line flops, so
+  // that the gate and everything behind it stay clear of the port's input delay.
   logic [62:0] skid_entry [2];
   logic        skid_write_pointer;
   logic        skid_read_pointer;
@@ -89,6 +96,10 @@ module pfe_output (
   assign out_load = !out_valid || accept;
   assign skid_pop = out_load && skid_count != 2'd0;
   assign skid_push = pass && !(out_load && skid_count == 2'd0);
+
+  // A line is late only when the port runs out of pairs before its first pair passes the gate.
+  // Pairs of the previous line still in the skid buffer or the output register cover a bubble.
+  assign port_covered = skid_count != 2'd0 || (out_valid && !accept);
 
   // Every passing pair is written into the free entry, and only the pointers and the count
   // depend on the port, so px_ready does not reach the entries' enables.

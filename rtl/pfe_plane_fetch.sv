@@ -136,21 +136,45 @@ module pfe_plane_fetch #(
 
   assign payload_walk_frame_last = payload_walk_strip_last & payload_walk_last_strip;
 
+  // HEADERS PER BEAT
+  // The store keeps only the headers of tiles in the window, one word each in walk order. An
+  // unrotated beat holds up to eight of them and a rotated beat one, so each beat's count and
+  // its first wanted header follow from its place in the strip. Counts are kept minus one.
+  logic       beat_reverse;       // unrotated strips that walk right to left read a beat backwards
+  logic [2:0] first_position;     // first tile's header in its beat, as read
+  logic [2:0] first_room;         // headers after it in the beat
+  logic [2:0] first_count;
+  logic [2:0] last_count;
+
+  assign first_room = 3'd7 - first_position;
+
+  always_ff @(posedge clk) begin
+    beat_reverse   <= x_major & line_reverse;
+    first_position <= column[2:0] ^ {3{line_reverse}};
+    first_count    <= (line_count < {6'd0, first_room}) ? line_count[2:0] : first_room;
+    last_count     <= line_count[2:0] + first_position;
+  end
+
   // HEADER FETCH
-  // Store space is reserved when the read is issued, a line of eight words
-  // for an unrotated beat and one word for a rotated one. Requests are
-  // registered and withdrawn for two cycles after their grant, until the
-  // space and state they were built from have followed it.
+  // Store space is reserved when the read is issued, a word for each wanted
+  // header of the beat. Requests are registered and withdrawn for two cycles
+  // after their grant, until the space and state they were built from have
+  // followed it.
   logic       header_fetching;
   logic       header_granted;
   logic       payload_granted;
   logic [5:0] header_reserved;
   logic       header_space;
   logic       header_release;
-  logic [5:0] header_unit;
+  logic       issue_first;        // the next beat to issue starts a strip
+  logic [2:0] issue_count;
+  logic [2:0] issue_position;
 
-  assign header_unit         = plane_x_major ? 6'd8 : 6'd1;
-  assign header_space        = plane_x_major ? (header_reserved <= 6'd24) : (header_reserved <= 6'd31);
+  assign issue_count         = !plane_x_major ? 3'd0 :
+                               issue_first ? first_count :
+                               header_walk_strip_last ? last_count : 3'd7;
+  assign issue_position      = !plane_x_major ? header_walk_address[2:0] : (issue_first ? first_position : 3'd0);
+  assign header_space        = header_reserved <= 6'd31 - 6'(issue_count);
   assign header_address      = header_walk_address[37:3];
   assign header_walk_advance = header_granted;
 
@@ -176,19 +200,24 @@ module pfe_plane_fetch #(
     end
   end
 
-  // Rotated beats are written to consecutive store words in issue order,
-  // so the turn for each beat is known when it is issued.
-  logic [2:0] header_issue_count;
+  // Beats are written to consecutive store words in issue order, so the
+  // turn that puts each beat's first wanted header on its first word is
+  // known when it is issued.
+  logic [2:0] issue_pointer;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      header_issue_count <= '0;
+      issue_pointer <= '0;
+      issue_first   <= 1'b1;
     end else if (header_granted) begin
-      header_issue_count <= header_issue_count + 3'd1;
+      issue_pointer <= issue_pointer + issue_count + 3'd1;
+      issue_first   <= header_walk_strip_last;
+    end else if (start) begin
+      issue_first   <= 1'b1;
     end
   end
 
-  assign header_turn = plane_x_major ? 3'd0 : header_walk_address[2:0] - header_issue_count;
+  assign header_turn = issue_position - issue_pointer;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -203,19 +232,23 @@ module pfe_plane_fetch #(
       header_reserved <= '0;
     end else begin
       case ({header_granted, header_release})
-        2'b10:   header_reserved <= header_reserved + header_unit;
-        2'b01:   header_reserved <= header_reserved - header_unit;
+        2'b10:   header_reserved <= header_reserved + 6'(issue_count) + 6'd1;
+        2'b01:   header_reserved <= header_reserved - 6'd1;
+        2'b11:   header_reserved <= header_reserved + 6'(issue_count);
         default: header_reserved <= header_reserved;
       endcase
     end
   end
 
   // HEADER STORE
-  // An unrotated beat fills a line of eight words in place. A rotated beat
-  // is turned so that its wanted header lands on the word being filled.
+  // A beat is turned so that its first wanted header lands on the word being
+  // filled, and the following words take the rest in walk order.
   logic [HEADER_BITS-1:0]    store [STORE_WORDS];
   logic [STORE_WORDS-1:0]    store_ready;
   logic [4:0]                store_write_pointer;
+  logic                      write_first;        // the next beat to arrive starts a strip
+  logic [8:0]                write_beats_left;   // beats of its strip after the next one
+  logic [2:0]                write_count;
   logic [8*HEADER_BITS-1:0]  beat_headers;
   logic [16*HEADER_BITS-1:0] doubled_headers;
   logic [8*HEADER_BITS-1:0]  turned_headers;
@@ -224,20 +257,35 @@ module pfe_plane_fetch #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      beat_headers[HEADER_BITS*k +: HEADER_BITS] = beat_data[32*k +: HEADER_BITS];
+      beat_headers[HEADER_BITS*k +: HEADER_BITS] = beat_data[32*(beat_reverse ? 7 - k : k) +: HEADER_BITS];
     end
   end
 
   assign doubled_headers = {beat_headers, beat_headers};
   assign turned_headers  = doubled_headers[HEADER_BITS*header_write_turn +: 8*HEADER_BITS];
 
+  // Header replies return in issue order, so the beat's place in its strip
+  // is followed again here.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_first      <= 1'b1;
+      write_beats_left <= '0;
+    end else if (start) begin
+      write_first      <= 1'b1;
+      write_beats_left <= beat_count;
+    end else if (header_write) begin
+      write_first      <= write_beats_left == 9'd0;
+      write_beats_left <= (write_beats_left == 9'd0) ? beat_count : write_beats_left - 9'd1;
+    end
+  end
+
+  assign write_count = !plane_x_major ? 3'd0 :
+                       write_first ? first_count :
+                       (write_beats_left == 9'd0) ? last_count : 3'd7;
+
   always_comb begin
     for (int i = 0; i < STORE_WORDS; i++) begin
-      if (plane_x_major) begin
-        store_fill[i] = header_write & (store_write_pointer[4:3] == 2'(i / 8));
-      end else begin
-        store_fill[i] = header_write & (store_write_pointer == 5'(i));
-      end
+      store_fill[i] = header_write & ((5'(i) - store_write_pointer) <= {2'd0, write_count});
     end
   end
 
@@ -253,7 +301,7 @@ module pfe_plane_fetch #(
     if (clear) begin
       store_write_pointer <= '0;
     end else if (header_write) begin
-      store_write_pointer <= store_write_pointer + header_unit[4:0];
+      store_write_pointer <= store_write_pointer + {2'd0, write_count} + 5'd1;
     end
   end
 
@@ -281,7 +329,6 @@ module pfe_plane_fetch #(
   logic [HEADER_BITS-1:0] header;
   logic [25:0]            header_wide;
   logic                   header_ready;
-  logic                   line_end;
   logic [1:0]             mode;
   logic [3:0]             width;
   logic                   reserved;
@@ -327,23 +374,9 @@ module pfe_plane_fetch #(
   assign header_wide = 26'(header);
   assign tile_read   = (tile_state == TILE_READ) & header_ready;
 
-  // Unrotated strips free a store line after its last tile: at the beat
-  // boundary in the walk direction or at the end of the strip.
-  assign line_end       = payload_walk_strip_last | (line_reverse ? (read_pointer[2:0] == 3'd0) : (read_pointer[2:0] == 3'd7));
-  assign header_release = tile_read & (line_end | ~plane_x_major);
-
-  always_comb begin
-    store_take = '0;
-    if (header_release) begin
-      if (plane_x_major) begin
-        for (int i = 0; i < STORE_WORDS; i++) begin
-          store_take[i] = read_pointer[4:3] == 2'(i / 8);
-        end
-      end else begin
-        store_take = read_select;
-      end
-    end
-  end
+  // Each tile frees its own word
+  assign header_release = tile_read;
+  assign store_take     = header_release ? read_select : '0;
 
   // Header classes
   assign mode     = header_wide[1:0];
@@ -398,27 +431,7 @@ module pfe_plane_fetch #(
     end
   end
 
-  always_comb begin
-    read_pointer_next = read_pointer;
-    if (tile_read) begin
-      if (!plane_x_major) begin
-        read_pointer_next = read_pointer + 5'd1;
-      end else begin
-        if (line_end) begin
-          read_pointer_next[4:3] = read_pointer[4:3] + 2'd1;
-        end
-        if (payload_walk_strip_last) begin
-          read_pointer_next[2:0] = column[2:0];
-        end else if (line_reverse) begin
-          read_pointer_next[2:0] = read_pointer[2:0] - 3'd1;
-        end else begin
-          read_pointer_next[2:0] = read_pointer[2:0] + 3'd1;
-        end
-      end
-    end else if (start) begin
-      read_pointer_next[2:0] = plane_x_major ? column[2:0] : 3'd0;
-    end
-  end
+  assign read_pointer_next = read_pointer + {4'd0, tile_read};
 
   always_ff @(posedge clk) begin
     if (clear) begin

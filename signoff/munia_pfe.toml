@@ -59,13 +59,18 @@ reason = "APB levels into the core clock through two-flop synchronizers (commit 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_ctrl.cfg_taken", "u_frame_ctrl.mode_ack", "u_frame_ctrl.fetch_run", "u_frame_ctrl.event_toggle", "u_frame_ctrl.late_lines_gray", "u_frame_ctrl.resyncs_gray"]
+from = ["u_frame_ctrl.cfg_taken", "u_frame_ctrl.mode_ack", "u_frame_ctrl.fetch_run", "u_frame_ctrl.u_events.toggle", "u_frame_ctrl.late_lines_gray", "u_frame_ctrl.resyncs_gray"]
 reason = "core levels, event toggles and Gray-coded counters into the APB clock, and fetch_run into the fab clock, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["fab_event_toggle"]
+from = ["u_fab_events.toggle"]
 reason = "fab event toggles into the APB clock through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.event_seen"]
+reason = "the APB side's registered copies of the event toggles back into the core and fab clocks through two-flop synchronizers, so that a source toggles again only once its last toggle has been seen"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +93,7 @@ reason = "clock switch leg states into the core and APB clocks through two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_luma_desc_fifo.write_gray", "u_luma_desc_fifo.read_gray", "u_luma_desc_fifo.read_pointer[4]", "u_chroma_desc_fifo.write_gray", "u_chroma_desc_fifo.read_gray", "u_chroma_desc_fifo.read_pointer", "u_return_buffer.write_gray", "u_return_buffer.write_pointer", "u_return_buffer.read_gray"]
+from = ["u_luma_desc_fifo.write_gray", "u_luma_desc_fifo.read_gray", "u_luma_desc_fifo.read_pointer[4]", "u_chroma_desc_fifo.write_gray", "u_chroma_desc_fifo.read_gray", "u_chroma_desc_fifo.read_pointer[4]", "u_return_buffer.write_gray", "u_return_buffer.write_pointer[0][6]", "u_return_buffer.write_pointer[1][6]", "u_return_buffer.read_gray"]
 reason = "Gray-coded queue pointers through two-flop synchronizers. Synthesis shares the top Gray bit with the binary pointer's top bit, which has the same value."
 
 [[crossing]]
