@@ -81,9 +81,7 @@ $(ECO_RESULTS)/6_final.gds: $(REROUTE_RESULTS)/6_final.odb flow/eco.tcl flow/pre
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the routed repair and the ECO on the routed database, then the signoff command
-# and the project's own checks on the ECO's database and the hand-off views. Release 1.2's macro
-# enable ECO and its own sign-off (make signoff-eco, eco/eco.mk) are built on release 1.1's
-# database and join this target with release 1.2.
+# and the project's own checks on the ECO's database and the hand-off views.
 signoff: eco
 	$(ORFS) vars
 	status=0; bash scripts/signoff.sh || status=1; \
@@ -130,6 +128,3 @@ mode-power: views
 
 # HAND-OFF VIEWS
 include flow/views.mk
-
-# RELEASE 1.2 ECO
-include eco/eco.mk

@@ -1,5 +1,7 @@
 # The mode files set sdc_mode. Read alone, this file gives the flow's constraints, which hold every
 # mode's clocks at once with test_mode and scan_en left free, so that repair sees shift paths too.
+# The mode scan_enable is scan shift with scan_en free: no sign-off mode times a change of scan_en,
+# which the tester makes between shift and capture within the scan inputs' window.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -7,7 +9,7 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCKS
 set periods [dict create clk_disp 909 clk_lp 1818 clk_fab 1250 clk_apb 10000]
-if {$sdc_mode in {scan_shift flow}} {
+if {$sdc_mode in {scan_shift scan_enable flow}} {
   dict set periods clk_test 10000
 }
 dict for {name period} $periods {
@@ -22,7 +24,8 @@ if {$sdc_mode in {func_hi func_lo}} {
 # CORE CLOCK SWITCH
 set switch_or [get_cells -filter {ref_name =~ OR3*} u_clock_switch*]
 set switch_out [get_pins -of_objects $switch_or -filter {direction == output}]
-set core_source [dict get {func_hi clk_disp func_lo clk_lp scan_shift clk_test flow clk_disp} $sdc_mode]
+set core_source [dict get {func_hi clk_disp func_lo clk_lp scan_shift clk_test scan_enable clk_test
+  flow clk_disp} $sdc_mode]
 set core_clock $core_source
 
 # In each mode the switch stays on one source, so the inputs of the clock OR that come from the
@@ -67,6 +70,9 @@ if {$sdc_mode in {func_hi func_lo}} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 $resets
+} elseif {$sdc_mode eq "scan_enable"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 $resets
 }
 
 # DRIVERS AND LOADS
@@ -105,10 +111,14 @@ set pixel_out [get_ports -filter {direction == output} px_*]
 set apb_in [get_ports -filter {direction == input} apb_*]
 set apb_out [get_ports -filter {direction == output} apb_*]
 set scan_in [get_ports scan_in*]
+set scan_enable [get_ports scan_en]
 set scan_out [get_ports scan_out*]
 
 if {$sdc_mode eq "scan_shift"} {
   port_budget clk_test 3000 [concat $axi_in $pixel_in $apb_in $scan_in] [concat $axi_out $pixel_out $apb_out $scan_out]
+} elseif {$sdc_mode eq "scan_enable"} {
+  port_budget clk_test 3000 [concat $axi_in $pixel_in $apb_in $scan_in $scan_enable] \
+    [concat $axi_out $pixel_out $apb_out $scan_out]
 } else {
   port_budget clk_fab 560 $axi_in $axi_out
   port_budget clk_apb 5000 $apb_in $apb_out
@@ -122,7 +132,7 @@ if {$sdc_mode eq "scan_shift"} {
 # at the inputs that the functional clocks' budgets don't give.
 if {$sdc_mode eq "flow"} {
   port_budget clk_lp 820 $pixel_in $pixel_out -add_delay
-  port_budget clk_test 3000 $scan_in $scan_out
+  port_budget clk_test 3000 [concat $scan_in $scan_enable] $scan_out
   port_budget clk_test 3000 [concat $axi_in $pixel_in $apb_in] [concat $axi_out $pixel_out $apb_out] \
     -add_delay
 }
@@ -135,10 +145,11 @@ if {$sdc_mode eq "flow"} {
 #   the repair splits such a net.
 # - Scan inputs: the scan-in budget's reference pin is a core-tree sink, while some chains start on
 #   a clk_fab flop whose routed clock came 34 ps later at FF; r09's scan_in[2] then missed hold by
-#   3.6 ps at FF after passing the global-route repair. The repair keeps 15 ps more there.
+#   3.6 ps at FF after passing the global-route repair. The repair keeps 15 ps more there, and on
+#   scan_en, whose SE pins beside the port buffer missed hold by 61.7 ps on release 1.1.
 if {$sdc_mode eq "flow" && $tree_built} {
   set_max_fanout 64 [current_design]
-  set_input_delay {*}[at_mean_arrival clk_test] -min -15 $scan_in
+  set_input_delay {*}[at_mean_arrival clk_test] -min -15 [concat $scan_in $scan_enable]
 }
 
 # ASYNCHRONOUS INPUTS AND OUTPUTS
@@ -153,14 +164,14 @@ if {$sdc_mode in {func_hi func_lo}} {
 
 # The flow bounds the test controls as well. With test_mode free it also sees the test-mode
 # paths from the pins to the outputs, which no mode times against a bound, so those are cut.
-# The test controls themselves are cut: no mode times them (each holds both by case analysis), they
-# change only between tester cycles, and the scan enable reaches every scan flop, so a bound by the
-# core period left repair chasing 16,000 enable pins 1.5 ns short.
+# test_mode is cut, because it changes only between tests. scan_en keeps its clk_test budget
+# alone: the clock groups below cut it toward the functional clocks, where a bound by the core
+# period left repair chasing 16,000 enable pins 1.5 ns short.
 if {$sdc_mode eq "flow"} {
   set_max_delay $async_bound -ignore_clock_latency -from $resets
   set_false_path -hold -from $resets
   set_false_path -from $resets -to [all_outputs]
-  set_false_path -from [get_ports {test_mode scan_en}]
+  set_false_path -from [get_ports test_mode]
 }
 
 # Scan pins only carry data in shift, so in the functional modes they are bounded alone.

@@ -34,6 +34,8 @@ grep -E "^SIGNOFF" "$out/signoff.log" || echo "no verdict line in $out/signoff.l
 
 # OWN CHECKS
 step scan_shift python3 scripts/scan_shift_sim.py --odb "$results/6_final.odb" --chains "$base/scan_chains.txt"
+step scan_enable env FINAL_RESULTS="$results" SCAN_ENABLE_REPORT="$out/scan_enable/paths.txt" \
+    openroad -no_splash -threads 8 -exit scripts/scan_enable_timing.tcl
 step reset_xcheck python3 scripts/reset_xcheck.py
 step assumptions env ASSUMPTIONS_OUT="$out/assumptions" bash scripts/bench_assumptions.sh
 step switch tests/switch/run.sh

@@ -1,0 +1,2 @@
+set sdc_mode scan_enable
+source constraints/munia_pfe.sdc
