@@ -16,7 +16,10 @@ Ports
 =====
 
 A port's value in reset is the value it shows while its domain's reset synchronizer holds
-the domain in reset, which begins as soon as the reset pin falls.
+the domain in reset. m_axi_arvalid, m_axi_rready, px_valid, px_clk_src, px_clk_settled,
+apb_pready and apb_pslverr take it as soon as the pin falls, and the other outputs take it
+within two edges of their clock. At power-on the core clock starts only after the switch has
+left reset.
 
 North, AXI read master
 ----------------------
@@ -125,9 +128,9 @@ Core clock (clk_disp in func_hi, clk_lp in func_lo), reset rst_core_n.
    * - px_data
      - out
      - 60
-     - 0
+     - undefined
      - [29:0] earlier pixel and [59:30] later pixel, each Y [29:20], Cb [19:10],
-       Cr [9:0]
+       Cr [9:0]. Free while px_valid is 0.
    * - px_valid
      - out
      - 1
@@ -152,12 +155,13 @@ Core clock (clk_disp in func_hi, clk_lp in func_lo), reset rst_core_n.
      - in
      - 1
      - ignored
-     - one-cycle strobe, asks for the next line
+     - one-cycle strobe, asks for the next line. Every cycle at 1 is one strobe.
    * - px_frame_start
      - in
      - 1
      - ignored
-     - one-cycle strobe, in the same cycle as line 0's px_line_start
+     - one-cycle strobe, in the same cycle as line 0's px_line_start. Every cycle at 1 is
+       one strobe.
    * - px_clk_src
      - out
      - 1
@@ -217,7 +221,7 @@ Clock clk_apb, reset rst_apb_n.
      - out
      - 32
      - 0
-     - read data in the access phase of a read, else 0
+     - read data in the access phase of a read, free at other times
    * - apb_pready
      - out
      - 1
@@ -347,10 +351,14 @@ AXI read master
   Only the fab reset withdraws it.
 * m_axi_rready is 1 whenever the fab domain is out of reset, so the block never stalls the
   read channel. The number of reads outstanding is bounded by the block's own reservations
-  (64 beats and 16 tiles per plane).
+  (64 beats and 18 tiles per plane).
 * A beat with nonzero rresp is used as it is and raises AXI_ERROR.
-* When a frame is abandoned (core reset, resynchronization, frame end), read data still owed
-  is accepted and discarded. STATUS.WALKER_BUSY reads 1 until no read is outstanding.
+* When a frame is abandoned (core reset, resynchronization, frame end), the stop reaches the
+  walker through its fetch_run synchronizer within two core cycles and three clk_fab cycles.
+  The requests made by then still go out: the one presented and at most one held behind it,
+  which is presented when the first is taken, however long m_axi_arready keeps it waiting.
+  Their data, and all other read data still owed, are accepted and discarded.
+  STATUS.WALKER_BUSY reads 1 until no read is outstanding.
 
 Pixel stream
 ------------
@@ -369,21 +377,24 @@ Pixel stream
   no gap.
 * px_frame_start comes in the same cycle as line 0's px_line_start.
 * Within a frame no pair is dropped, repeated or invented. A line that is not buffered when
-  it is due goes out as soon as it is, and raises LATE_LINE. A dropped frame stops at once,
-  and its pairs that were not accepted are never sent.
+  it is due goes out as soon as it is, and raises LATE_LINE. When px_frame_start drops a
+  frame, pairs offered in the strobe's cycle and the two after it may still be taken.
+  px_valid is 0 from the third cycle after it, and no later pair of the frame is sent.
 
 Mixer source handshake
 ----------------------
 
 * px_clk_src gives the source the core clock is on (the leg that is on, synchronized) and
   px_clk_settled is 1 when the switch is settled on the selected source with the other leg
-  off. Both are registered on the core clock and are 0 in core reset.
+  off. Both are registered on the core clock, are 0 in core reset and keep their last value
+  while the core clock is stopped.
 * The mixer follows px_clk_src once px_clk_settled is 1, and reports its own source on
   px_mixer_src. Since that input can change while the mixer and the block run on different
   sources, it passes a two-flop synchronizer inside.
 * The block opens a frame only when it is settled, no mode handshake is in progress and
-  px_mixer_src equals px_clk_src. While they differ, px_line_start and px_frame_start are
-  ignored and px_valid is 0.
+  px_mixer_src equals px_clk_src. Apart from the first cycles after a core reset (Where
+  requests meet), px_line_start and px_frame_start are ignored and px_valid is 0 while they
+  differ.
 
 APB
 ---
@@ -392,7 +403,7 @@ APB
   access completes in its first access-phase cycle. While apb_pready is 0, an access waits
   in its access phase.
 * A write takes effect at the edge that completes the access. Read data and apb_pslverr are
-  valid in the access phase.
+  valid in the access phase, and a read returns the register as it was in the setup cycle.
 * Only the word addresses in the register map are mapped. Any other address, including one
   with apb_paddr[1:0] not 0, reads 0, ignores writes and answers with apb_pslverr 1.
 * Bits that a register does not define read 0 and ignore writes. A write to a read-only
@@ -419,7 +430,8 @@ clk_lp, MODE.REQ is 0 and the active configuration is all 0.
    * - rst_core_n
      - px_valid, px_sof, px_eol, px_clk_src and px_clk_settled are 0. px_line_start,
        px_frame_start, px_ready and px_mixer_src are ignored. The AXI side keeps rready high,
-       finishes a presented request, sends no new one and discards returning data.
+       sends no new request once the stop has reached the walker, and discards returning
+       data.
      - The frame in progress is lost. LATE_LINES and RESYNCS clear. The active
        configuration, the clock switch and the mode select are kept. A COMMIT in flight is
        completed after the release.
@@ -430,8 +442,10 @@ clk_lp, MODE.REQ is 0 and the active configuration is all 0.
      - m_axi_arvalid and m_axi_rready 0, AXI inputs ignored. The fabric resets with it, so no
        read survives.
      - The block takes no new tile. Lines of strips that are complete go out on their
-       strobes. When the reader reaches an incomplete strip the frame ends with RESYNC. A
-       frame that was already complete ends normally.
+       strobes. When the reader of an open frame reaches an incomplete strip, the frame ends
+       with RESYNC. A frame that was already complete ends normally. A frame that is
+       prefetched and not yet opened, with its first strip still incomplete, is fetched
+       again from its start, with no RESYNC, and goes out whole when it is opened.
      - m_axi_rready rises two clk_fab cycles after the pin rises. Requests start only with
        the next frame, once the core has seen the walker idle.
    * - rst_apb_n
@@ -476,8 +490,8 @@ Register map
 
 12-bit byte address, 32-bit words. Staged registers are written into a staged set and read
 back from it. CTRL.COMMIT copies the whole staged set into a held snapshot, which the core
-takes at its next frame boundary. Every register is reset by rst_apb_n, except MODE.REQ as
-stated.
+takes at its next frame boundary. Every register is reset by rst_apb_n, except MODE.REQ,
+LATE_LINES and RESYNCS as stated.
 
 .. list-table::
    :header-rows: 1
@@ -592,12 +606,12 @@ stated.
      - LATE_LINES
      - [15:0] lines released late since the last core reset, wrapping
      - RO
-     - 0
+     - kept by the core, read 0 only while the APB synchronizers restart
    * - 0x060
      - RESYNCS
-     - [15:0] frames dropped or missed since the last core reset, wrapping
+     - [15:0] RESYNC events since the last core reset, wrapping
      - RO
-     - 0
+     - kept by the core, read 0 only while the APB synchronizers restart
 
 Fields
 ------
@@ -668,7 +682,8 @@ Fields
      - COMMIT is written while it reads 1
 
 An event sets its bit within ten clk_apb cycles. Events of one kind that follow each other
-before the first has reached IRQ_STATUS may set the bit once.
+before the first has reached IRQ_STATUS may set the bit once. An event raised while its own
+domain's reset or rst_apb_n is asserted is lost.
 
 Window rules. The line length in tiles is W at ROT 0 and 180 and must be at most 256, and H
 at ROT 90 and 270 and must be at most 270. W and H are at least 1. Frames of more than 4,095
@@ -692,8 +707,8 @@ Where requests meet
        write still takes effect. A write is judged by the value that CTRL.COMMIT reads in the
        same cycle.
    * - COMMIT during a running or prefetched frame
-     - Taken at the next frame boundary. The frame running or prefetched keeps the
-       configuration it started with.
+     - Taken at the next frame boundary, once no read of the ended frame is outstanding.
+       The frame running or prefetched keeps the configuration it started with.
    * - write 1 to clear in the same cycle as a new event of that bit
      - The bit stays set.
    * - MODE.REQ changed during a switch
@@ -717,7 +732,8 @@ Where requests meet
        outstanding, and opens at a later px_frame_start.
    * - px_frame_start with no frame prefetched (BLANK), or during a mode handshake
      - Opens no frame, raises RESYNC and counts in RESYNCS.
-   * - px_line_start or px_frame_start while px_mixer_src differs from px_clk_src
+   * - px_line_start or px_frame_start while px_mixer_src differs from px_clk_src, outside
+       the first cycles after rst_core_n is released (below)
      - Ignored, with no event. A running frame is neither advanced nor dropped.
    * - px_frame_start without px_line_start
      - The frame opens, and line 0 waits for the next px_line_start.
@@ -732,7 +748,8 @@ Where requests meet
        The test=resets run checks that this first access is answered correctly.
    * - strobes in the first cycle after rst_core_n is released
      - Ignored until the core reset synchronizer has released, two core cycles after the pin
-       rises. A px_frame_start after that, before the next frame is prefetched, opens no
-       frame.
+       rises. px_clk_src reads 0 for two core cycles after the release and px_clk_settled
+       for three, and strobes in those cycles count. A px_frame_start after that, before the
+       next frame is prefetched, opens no frame.
    * - R beat in the first cycle after rst_fab_n is released
      - Not taken, since m_axi_rready rises only two clk_fab cycles after the pin rises.

@@ -222,8 +222,8 @@ Tile address walker
 * When it sends an AR the walker reserves the return-buffer words, header slots,
   descriptor entries and tag entries that the read needs. rready can then stay high, and a
   full core side never blocks the read channel.
-* On fetch_run = 0 (core reset, frame end or resynchronization) the walker finishes any AR
-  already presented, sends no more, discards the read data of the abandoned frame as it
+* On fetch_run = 0 (core reset, frame end or resynchronization) the walker sends no new
+  request once the stop has reached it, discards the read data of the abandoned frame as it
   returns, clears the write side of every queue, and then raises walker_idle.
 
 Return buffer
@@ -544,8 +544,9 @@ pointers).
 
 Each event crosses as a toggle. A plain toggle per event would cancel when two events of one
 kind fall within one sampling window of clk_apb, so the source toggles again only once the
-APB side has seen the previous toggle, and events in between are merged into it. No event
-kind is ever lost, and the interface specification gives the bound.
+APB side has seen the previous toggle, and events in between are merged into it. Merging
+loses no event kind. The interface specification gives the bound, and the events that a
+reset loses.
 
 Throughput and latency
 ======================
