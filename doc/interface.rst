@@ -378,8 +378,10 @@ Pixel stream
 * px_frame_start comes in the same cycle as line 0's px_line_start.
 * Within a frame no pair is dropped, repeated or invented. A line that is not buffered when
   it is due goes out as soon as it is, and raises LATE_LINE. When px_frame_start drops a
-  frame, pairs offered in the strobe's cycle and the two after it may still be taken.
-  px_valid is 0 from the third cycle after it, and no later pair of the frame is sent.
+  frame, pairs of lines already asked for that are offered in the strobe's cycle and the two
+  after it may still be taken. A px_line_start in the same cycle as the dropping
+  px_frame_start asks for no line. px_valid is 0 from the third cycle after it, and no later
+  pair of the frame is sent.
 
 Mixer source handshake
 ----------------------
@@ -466,17 +468,17 @@ Scan test
 =========
 
 test_mode and scan_en are held by the tester. While scan_en is 1 the chains shift on clk_test,
-and from release 1.2 on every macro enable is held inactive, so shift neither reads nor writes
-a bank or a return-buffer register file. With scan_en at 0, in capture and in the functional
-modes, the enables act as in the frozen RTL. What the macros hold after a pattern is given in
-the specification, Scan.
+and every macro enable is held inactive, so shift neither reads nor writes a bank or a
+return-buffer register file. With scan_en at 0, in capture and in the functional modes, the
+enables act normally. What the macros hold after a pattern is given in the specification,
+Scan.
 
 The tester changes scan_en between shift and capture from 1.0 ns to 3.0 ns after a rising
 edge of clk_test, counted like the ports' budgets from the mean clock arrival at the port
-registers. The change then reaches every scan flop's SE pin, and from release 1.2 every macro
-enable, before the next rising edge, and none of them before the hold time of the edge at which
-it changed. A change closer to the edge may shift or capture a flop, or read or write a bank, in
-the wrong cycle. test_mode stays static through a test.
+registers. The change then reaches every scan flop's SE pin and every macro enable before the
+next rising edge, and none of them before the hold time of the edge at which it changed. A
+change closer to the edge may shift or capture a flop, or read or write a bank, in the wrong
+cycle. test_mode stays static through a test.
 
 Test leaves every scanned flop unknown, and the core's active configuration among them, which
 only power-on resets. A functional start after test therefore needs the power-on reset and

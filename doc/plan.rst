@@ -212,9 +212,14 @@ Tile address walker
 * For each strip and each tile in output order, the walker computes the source tile, reads
   its headers, classifies them, pushes one descriptor per plane and sends the payload burst
   (arlen = beats - 1) when the tile has payload.
-* At ROT 0 and 180 one header beat serves 8 tiles of a tile row, so headers go through a
-  header line buffer. At ROT 90 and 270 consecutive tiles lie in different tile rows, so
-  every tile takes one single-beat header read per plane.
+* At ROT 0 and 180 one header beat serves up to 8 tiles of a tile row. At ROT 90 and 270
+  consecutive tiles lie in different tile rows, so every tile takes one single-beat header
+  read per plane.
+* Each plane keeps its headers in a 32-word header store, one word for each tile of the
+  window in walk order, so a beat takes only as many words as it has tiles in the window. A
+  word is reserved when its beat is requested and freed when its tile is issued. Up to 32
+  tiles' headers per plane are thus in flight at any window width, which covers the read
+  latency of the next section even for strips of one or two tiles.
 * Headers are read well ahead of the payloads, so that payload reads keep flowing.
 * All reads use one ID, so data returns in request order. Each AR pushes a tag (header or
   payload, plane, beats) into a request-order queue, and each R beat is routed by it. Header
@@ -262,6 +267,10 @@ up. The reads in flight per plane are bounded twice:
      - 16
      - about 230 ns
      - about 465 ns
+   * - 32 words of the header store
+     - 32
+     - about 465 ns
+     - about 930 ns
 
 Sustained output therefore holds for a read latency of up to about 460 ns, and the decoder
 can run at its full rate behind a latency of up to about 230 ns. Chroma needs 2 beats per raw
@@ -779,16 +788,14 @@ Scan
 * The scan ports stand in the RTL, with scan_in unread and scan_out tied to 0 until the
   chains are stitched.
 
-Macro enables in shift. In the frozen RTL the chip and write enables of the banks and the read
-and write enables of the register files come from scan flops, so shift reads and writes the
-macros at random (186 to 231 changes of each bank's ce_in in 400 shift cycles on r16). Release
-1.2 holds every macro enable inactive while scan_en is 1, as an ECO on the released routed
-database. The frozen RTL does not contain the change.
+Macro enables in shift. Every macro enable is held inactive while scan_en is 1, so the chains
+shift without reading or writing the macros. Before this was in the RTL, shift read and wrote
+the banks at random (186 to 231 changes of each bank's ce_in in 400 shift cycles on r16).
 
 * The gates sit where the enables are made. ``pfe_rotation_buffer`` gates ce_in and we_in of
   each bank with scan_en, one gate per pin, and ``pfe_return_buffer`` gates wen_in and ren_in,
-  one gate each for all four register files. scan_en has no other reader in the RTL.
-* In capture and in func_hi and func_lo (scan_en 0) the enables are those of the frozen RTL.
+  one gate each for all four register files.
+* In capture and in func_hi and func_lo (scan_en 0) the enables are the functional ones.
 * Shift then leaves every macro's contents as they were. A capture cycle can still write. A
   bank whose ce and we flops were loaded with 1 takes the loaded word (bits [255:240] at 0) at
   the loaded address, and the register files take one word when the walker's write condition
@@ -797,20 +804,10 @@ database. The frozen RTL does not contain the change.
 * An SRAM's read data is undefined after a cycle without ce_in, so a register that takes bank
   read data in the first capture cycle after shift takes an unknown value. The register files
   keep their last read data.
-* The patch is ``eco/macro_enables.patch``, applied by ``make eco-rtl`` to a copy of rtl/ and
-  synthesized by ``make eco-synth`` as its own flow variant. ``flow/eco_enables.tcl`` copies
-  the gates of that synthesis into the routed database beside the macro pins, sweeps the gates
-  that drove the pins before and routes the touched nets again. No cell of the release moves,
-  and at most 60 cells are added (25 gates of the synthesis and the hold buffers).
-* Hold is repaired on the new nets alone. Clock nets keep their wires. After routing, every
-  mode is timed at both corners with the extracted database, and a setup or hold miss stops
-  the ECO.
-* No sign-off mode times a change of scan_en, since each holds it constant. The ECO times it
-  in a session of its own: scan shift's constraints with scan_en free and changing 1.0 to 3.0
-  ns after a rising edge of clk_test (``eco/scan_enable.sdc``, the interface specification's
-  Scan test), to every SE pin and every macro enable, with a check of the transitions there. A
-  gate takes scan_en only from a leaf net of its buffer tree with fewer than 64 loads, the
-  flow's fanout limit, since no repair follows the edit.
+* No sign-off mode times a change of scan_en, since each holds it constant. The flow's
+  constraints give scan_en the scan inputs' clk_test budget, so that hold repair sees its SE
+  pins and macro enables, and ``scripts/scan_enable_timing.tcl`` times it on the final
+  database with scan_en changing 0.0 to 3.0 ns after a rising edge of clk_test.
 
 The design is one flat level. Flat timing across a hierarchy, and the sharing of limits
 between levels, do not apply.
@@ -1157,29 +1154,37 @@ checks every output pair against the model's expected stream. It has these eleve
        Prints ``FIGURE px_per_cycle`` (pixels accepted divided by core cycles from the
        frame's first accepted pair to its last) and ``FIGURE line_start_latency`` (largest
        strobe-to-first-valid count). A second frame at ROT 0 is held to the same rate
-       (``FIGURE px_per_cycle_rot0``). Its activity gives the power.
+       (``FIGURE px_per_cycle_rot0``). Six narrow ROT 0 windows (W 2, 4 and 6, WIN_X 0,
+       3, 4 and 7, 24 tiles high) behind 400 ns reads must each reach 2.0 pixels per cycle.
+       Its activity gives the power.
    * - test=orient
      - all 16 settings of ROT, FLIP_H and FLIP_V, with chroma edges along both axes, and a
        surface fetched as two adjacent windows
    * - test=tiles
      - solid, delta at every width 1 to 9, raw, saturation at 1023, reserved modes and widths
-       followed by normal tiles
+       followed by normal tiles, and windows of several reserved headers, each of which must
+       set BAD_HEADER
    * - test=stall
      - px_ready low for more than five line times, random px_ready, owed lines released back
-       to back, late lines
+       to back, late lines. LATE_LINES must equal the count of lines whose first pair is not
+       at the port when due, with reads held and px_ready low around the change of strip
    * - test=axi
-     - arready backpressure, gaps in R, 400 ns read latency, error responses
+     - arready backpressure, gaps in R, 400 ns read latency, error responses, and runs of two
+       to four error beats in consecutive cycles, each of which must set AXI_ERROR
    * - test=modes
      - switches between func_hi and func_lo at blank, a withdrawn request, a request with the
        target source stopped, the mixer source handshake, no pixel lost or repeated
    * - test=resets
-     - each reset alone in mid-traffic, an access in the first cycle after each reset ends,
-       mode and active configuration kept
+     - each reset alone in mid-traffic, an access in the first cycle after each reset ends
+       (a read whose setup phase comes before the APB reset synchronizer releases must answer
+       as the register map says), mode and active configuration kept
    * - test=resync
      - px_frame_start mid-frame and in BLANK, with reads outstanding, followed by checked
        frames. Two abandoned frames with reads outstanding (a mid-frame px_frame_start and a
        core reset), after which STATUS.WALKER_BUSY must fall within 200 ns of the last owed
-       read and no read may follow
+       read and no read may follow. Pairs of px_frame_start 2 or 3 cycles apart in BLANK must
+       set RESYNC and count twice, and a px_line_start that comes with a dropping
+       px_frame_start must send no pair
    * - test=windows
      - window rules and BAD_WINDOW, the longest lines (2,160 pixels at ROT 90, 2,048 at
        ROT 0) over three strips each, so that both bank halves fill and the third strip
@@ -1207,10 +1212,11 @@ The project's own scripts cover what the sign-off command does not measure.
 * The scan shift simulation shifts a pattern through every chain of the scan netlist and
   checks it at scan_out with the chain's length and inversion. Four patterns of one capture
   cycle and a full shift follow. Every macro enable pin must be 0 at every shift edge, the
-  first after each capture included, and no macro's memory may change over a shift, which the
-  release 1.2 ECO makes true and the frozen design fails. It is the only check of the chains
-  and of the macros' contents in shift. The ECO's equivalence check holds the scan flops' SE
-  pins at 0 and leaves scan_en free, so it proves the gated enables at both values of scan_en.
+  first after each capture included, and no macro's memory may change over a shift. It is the
+  only check of the chains and of the macros' contents in shift.
+* The scan enable timing (``scripts/scan_enable_timing.tcl``) times every path from scan_en
+  on the final database at SS and FF, with scan_en changing 0.0 to 3.0 ns after the rising
+  clk_test edge, and checks transitions, since every sign-off mode holds scan_en constant.
 * The four-state reset simulation (Icarus) applies the resets from an unknown start and
   checks that no control output is unknown after reset. Only m_axi_araddr, m_axi_arlen and
   px_data, which carry meaning only with their valid, are left out.

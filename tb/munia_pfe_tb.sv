@@ -6,6 +6,7 @@ module munia_pfe_tb;
   localparam logic [11:0] REG_CTRL       = 12'h000;
   localparam logic [11:0] REG_MODE       = 12'h004;
   localparam logic [11:0] REG_ORIENT     = 12'h008;
+  localparam logic [11:0] REG_WIN_POS    = 12'h00C;
   localparam logic [11:0] REG_WIN_SIZE   = 12'h010;
   localparam logic [11:0] REG_STATUS     = 12'h050;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h054;
@@ -229,6 +230,7 @@ module munia_pfe_tb;
   logic        timing_pause = 1'b0;
   int          timing_lines = 0;
   int          timing_period = 1;
+  int          strobe_period = 0;                  // cycles between line strobes, 0 for one line time
   int          timing_blank = 0;                   // blank cycles after every line
   int          timing_blank_random = 0;            // up to this many more
   int          timing_line = 0;
@@ -239,6 +241,7 @@ module munia_pfe_tb;
   int          timing_split = 0;                   // cycles from px_frame_start to line 0's strobe
   int          timing_frames = 0;
   int          stray_strobes = 0;                  // cycles of line and frame strobe outside the timing
+  logic [3:0]  strobe_pattern = 4'd0;              // line and frame strobes in the next cycles, bit 0 first
   longint      source_exempt_until = -1;
   longint      strobe_cycle [0:4095];
   int          strobes_seen = 0;
@@ -278,6 +281,14 @@ module munia_pfe_tb;
   logic        frame_reset_seen = 1'b0;            // core reset since the frame's first pair
   logic        line0_check = 1'b0;
   int          line0_frames = 0;
+  logic        late_watch = 1'b0;                  // judge each line at the port against its due cycle
+  int          watch_line = 0;                     // next line to judge
+  longint      watch_due = -1;
+  longint      watch_end = -1;                     // cycle in which the line before it ended
+  int          port_late = 0;
+  logic        drop_check = 1'b0;                  // the resynchronizing strobe asks for a line not yet owed
+  logic        drop_guard = 1'b0;                  // no pair of the dropped frame may follow
+  int          drop_line = 0;
 
   // MODE REQUEST AGAINST FRAME START
   realtime     mode_write_time = 0.0;
@@ -423,6 +434,8 @@ module munia_pfe_tb;
       if (strobes_seen - lines_done > owed_max)
         owed_max = strobes_seen - lines_done;
 
+      if (late_watch)
+        judge_line(accepted);
       if (accepted)
         take_pair();
     end
@@ -489,6 +502,9 @@ module munia_pfe_tb;
       timing_count = 0;
       timing_total = timing_lines + timing_extra;
       strobes_seen = 0;
+      watch_line = 0;
+      watch_due = -1;
+      watch_end = -1;
       timing_frames++;
       if (timing_split > 0) begin
         frame_start_next = 1'b1;
@@ -500,6 +516,11 @@ module munia_pfe_tb;
       frame_start_next = 1'b1;
       stray_strobes--;
     end
+    if (strobe_pattern[0]) begin
+      line_start_next = 1'b1;
+      frame_start_next = 1'b1;
+    end
+    strobe_pattern = strobe_pattern >> 1;
     if (timing_busy && !timing_pause) begin
       if (timing_count > 0) begin
         timing_count--;
@@ -508,6 +529,13 @@ module munia_pfe_tb;
         frame_start_next = (timing_line == 0 && timing_split == 0) || (timing_line == timing_resync_line);
         if (timing_line == timing_resync_line)
           exempt_until = mixer_cycle + 8;
+        if (timing_line == timing_resync_line && drop_check) begin
+          if (!frame_open || lines_done != timing_line)
+            fail($sformatf("line %0d strobed with px_frame_start while %0d lines had gone out, expected all before it",
+                           timing_line, lines_done));
+          drop_guard = 1'b1;
+          drop_line = timing_line;
+        end
         if (timing_line < 4096)
           strobe_cycle[timing_line] = mixer_cycle + 1;
         strobe_in_flight = 1'b1;
@@ -615,13 +643,34 @@ module munia_pfe_tb;
     end
   endtask
 
+  // LATE LINES AT THE PORT
+  // A line is due 2 cycles after its strobe, and not before the cycle after the last pair of
+  // the line ahead of it was taken. It is late when px_valid is 0 in that cycle.
+  task automatic judge_line(logic accepted);
+    if (watch_due == mixer_cycle) begin
+      if (!px_valid)
+        port_late++;
+      watch_line++;
+      watch_due = -1;
+      watch_end = -1;
+    end
+    if (accepted && px_eol && lines_done == watch_line - 1)
+      watch_end = mixer_cycle;
+    if (watch_due < 0 && watch_line < strobes_seen && watch_line < 4096 && (watch_line == 0 || watch_end >= 0))
+      watch_due = strobe_cycle[watch_line] + 2 > watch_end + 1 ? strobe_cycle[watch_line] + 2 : watch_end + 1;
+  endtask
+
   // PAIR CHECK
   task automatic take_pair();
     logic [63:0] expected;
     real         rate;
 
     pairs_accepted++;
+    if (drop_guard && !px_sof)
+      fail($sformatf("pair %0d (line %0d) accepted after px_frame_start dropped the frame with line %0d's only strobe",
+                     pair_index, lines_done, drop_line));
     if (px_sof) begin
+      drop_guard = 1'b0;
       if (frame_open) begin
         if (allow_partial) begin
           frames_partial++;
@@ -1025,7 +1074,7 @@ module munia_pfe_tb;
     expect_quiet = 1'b0;
     first_valid_pending = 1'b1;
     timing_lines = expect_lines;
-    timing_period = pairs_per_line;
+    timing_period = strobe_period > 0 ? strobe_period : pairs_per_line;
     timing_start = 1'b1;
     wait (!timing_start);
   endtask
@@ -1049,6 +1098,28 @@ module munia_pfe_tb;
     start_frame();
     wait_frame(frames_before, label);
     line0_check = 1'b0;
+  endtask
+
+  // Runs the frame that is prefetched. With last set ENABLE is cleared during it, so that no
+  // frame follows.
+  task automatic open_frame(string label, logic last);
+    int frames_before;
+
+    frames_before = frames_checked;
+    line0_check = 1'b1;
+    timing_hold_last = last;
+    start_frame();
+    if (last) begin
+      apb.write(REG_CTRL, 32'd0);
+      timing_hold_last = 1'b0;
+    end
+    wait_frame(frames_before, label);
+    line0_check = 1'b0;
+  endtask
+
+  task automatic run_last_frame(string label);
+    wait_armed();
+    open_frame(label, 1'b1);
   endtask
 
   task automatic wait_lines(int count, string label);
@@ -1173,6 +1244,207 @@ module munia_pfe_tb;
     wait_matched("start");
   endtask
 
+  // BENCH SURFACE
+  // Surfaces for windows that no case holds. Each tile of each plane takes its kind from its
+  // plan, and its samples are kept as a picture, from which the stream of a window at ROT 0
+  // is read directly.
+  localparam int TILE_SOLID = 0;
+  localparam int TILE_DELTA = 1;
+  localparam int TILE_RAW = 2;
+  localparam int TILE_RESERVED = 3;
+  localparam int SURFACE_COLS = 12;
+  localparam int SURFACE_ROWS = 28;
+  localparam int SURFACE_HDR_PITCH = 64;
+  localparam int SURFACE_Y_PAY_PITCH = 128 * SURFACE_COLS;
+  localparam int SURFACE_C_PAY_PITCH = 64 * SURFACE_COLS;
+  localparam logic [39:0] SURFACE_BASE = {19'h5A3C1, 21'd0};
+  localparam logic [39:0] SURFACE_Y_HDR = SURFACE_BASE + 40'h0_0400;
+  localparam logic [39:0] SURFACE_C_HDR = SURFACE_BASE + 40'h0_0C00;
+  localparam logic [39:0] SURFACE_Y_PAY = SURFACE_BASE + 40'h0_1400;
+  localparam logic [39:0] SURFACE_C_PAY = SURFACE_BASE + 40'h1_0040;
+
+  // The loops over the surface take variable bounds, so that Verilator does not unroll them
+  int          surface_rows = SURFACE_ROWS;
+  int          surface_cols = SURFACE_COLS;
+  int          plan_luma [0:SURFACE_ROWS-1][0:SURFACE_COLS-1];
+  int          plan_chroma [0:SURFACE_ROWS-1][0:SURFACE_COLS-1];
+  int          payload_beats [0:1][0:SURFACE_ROWS-1][0:SURFACE_COLS-1];
+  logic [9:0]  picture_luma [0:8*SURFACE_ROWS-1][0:8*SURFACE_COLS-1];
+  logic [9:0]  picture_cb [0:4*SURFACE_ROWS-1][0:4*SURFACE_COLS-1];
+  logic [9:0]  picture_cr [0:4*SURFACE_ROWS-1][0:4*SURFACE_COLS-1];
+
+  task automatic plan_mixed(int raw_percent, int solid_percent);
+    int draw;
+
+    for (int row = 0; row < surface_rows; row++) begin
+      for (int col = 0; col < surface_cols; col++) begin
+        draw = random_range(0, 99);
+        plan_luma[row][col] = draw < raw_percent ? TILE_RAW : draw < raw_percent + solid_percent ? TILE_SOLID : TILE_DELTA;
+        draw = random_range(0, 99);
+        plan_chroma[row][col] = draw < raw_percent ? TILE_RAW : draw < raw_percent + solid_percent ? TILE_SOLID : TILE_DELTA;
+      end
+    end
+  endtask
+
+  function automatic int beat_index(logic [39:0] address);
+    return int'((address - axi_memory.region_base) >> 5);
+  endfunction
+
+  // Samples run LSB first in tile order across the beats. Fields that the kind does not use
+  // (w of solid and raw tiles, base1 of luma, the spare bits) carry random values.
+  task automatic encode_tile(logic chroma, int row, int col);
+    int           kind;
+    int           count;
+    int           width;
+    int           beats;
+    int           pair;
+    logic [9:0]   base [0:1];
+    logic [9:0]   value;
+    logic [10:0]  sum;
+    logic [9:0]   sample;
+    logic [767:0] payload;
+    logic [31:0]  header;
+    logic [39:0]  address;
+
+    kind = chroma ? plan_chroma[row][col] : plan_luma[row][col];
+    count = chroma ? 32 : 64;
+    base[0] = 10'(next_random());
+    base[1] = 10'(next_random());
+    width = kind == TILE_DELTA ? random_range(1, 9) : kind == TILE_RAW ? 10 : 0;
+    payload = '0;
+    for (int i = 0; i < count; i++) begin
+      value = 10'(next_random()) & 10'((1 << width) - 1);
+      sum = {1'b0, base[chroma ? i % 2 : 0]} + {1'b0, value};
+      if (kind == TILE_SOLID)
+        sample = base[chroma ? i % 2 : 0];
+      else if (kind == TILE_DELTA)
+        sample = sum[10] ? 10'd1023 : sum[9:0];
+      else if (kind == TILE_RAW)
+        sample = value;
+      else
+        sample = 10'd0;
+      for (int b = 0; b < width; b++)
+        payload[i * width + b] = value[b];
+      if (!chroma) begin
+        picture_luma[8 * row + i / 8][8 * col + i % 8] = sample;
+      end else begin
+        pair = i / 2;
+        if (i % 2 == 0)
+          picture_cb[4 * row + pair / 4][4 * col + pair % 4] = sample;
+        else
+          picture_cr[4 * row + pair / 4][4 * col + pair % 4] = sample;
+      end
+    end
+
+    // a reserved header has mode 3, or mode 1 with w 0 or above 9
+    header = {6'(next_random()), base[1], base[0], kind == TILE_DELTA ? 4'(width) : 4'(next_random()), 2'(kind)};
+    if (kind == TILE_RESERVED && next_random() % 2 == 0) begin
+      width = random_range(9, 15);
+      header[5:0] = {width == 9 ? 4'd0 : 4'(width), 2'd1};
+    end
+    address = (chroma ? SURFACE_C_HDR : SURFACE_Y_HDR) + 40'(row * SURFACE_HDR_PITCH + col * 4);
+    axi_memory.memory[beat_index(address)][8 * int'(address[4:0]) +: 32] = header;
+
+    if (kind == TILE_DELTA)
+      beats = (count * width + 255) / 256;
+    else if (kind == TILE_RAW)
+      beats = chroma ? 2 : 3;
+    else
+      beats = 0;
+    payload_beats[chroma][row][col] = beats;
+    address = chroma ? SURFACE_C_PAY + 40'(row * SURFACE_C_PAY_PITCH + col * 64)
+                     : SURFACE_Y_PAY + 40'(row * SURFACE_Y_PAY_PITCH + col * 128);
+    for (int b = 0; b < beats; b++)
+      axi_memory.memory[beat_index(address) + b] = payload[256 * b +: 256];
+  endtask
+
+  task automatic build_surface();
+    axi_memory.clear();
+    axi_memory.region_base = SURFACE_BASE;
+    for (int row = 0; row < surface_rows; row++) begin
+      for (int beat = 0; beat < SURFACE_HDR_PITCH / 32; beat++) begin
+        axi_memory.memory[beat_index(SURFACE_Y_HDR) + row * SURFACE_HDR_PITCH / 32 + beat] = '0;
+        axi_memory.memory[beat_index(SURFACE_C_HDR) + row * SURFACE_HDR_PITCH / 32 + beat] = '0;
+      end
+      for (int col = 0; col < surface_cols; col++) begin
+        encode_tile(1'b0, row, col);
+        encode_tile(1'b1, row, col);
+      end
+    end
+  endtask
+
+  task automatic program_window(int win_x, int win_y, int win_w, int win_h);
+    apb.write(REG_ORIENT, 32'd0);
+    apb.write(REG_WIN_POS, {6'd0, 10'(win_y), 6'd0, 10'(win_x)});
+    apb.write(REG_WIN_SIZE, {6'd0, 10'(win_h), 6'd0, 10'(win_w)});
+    apb.write(12'h014, SURFACE_Y_HDR[31:0]);
+    apb.write(12'h018, {24'd0, SURFACE_Y_HDR[39:32]});
+    apb.write(12'h01C, SURFACE_HDR_PITCH);
+    apb.write(12'h020, SURFACE_Y_PAY[31:0]);
+    apb.write(12'h024, {24'd0, SURFACE_Y_PAY[39:32]});
+    apb.write(12'h028, SURFACE_Y_PAY_PITCH);
+    apb.write(12'h02C, SURFACE_C_HDR[31:0]);
+    apb.write(12'h030, {24'd0, SURFACE_C_HDR[39:32]});
+    apb.write(12'h034, SURFACE_HDR_PITCH);
+    apb.write(12'h038, SURFACE_C_PAY[31:0]);
+    apb.write(12'h03C, {24'd0, SURFACE_C_PAY[39:32]});
+    apb.write(12'h040, SURFACE_C_PAY_PITCH);
+  endtask
+
+  // Pair p of output line y at ROT 0 takes luma x = 2p and 2p+1 and chroma pair p of line y/2.
+  task automatic expect_window(int win_x, int win_y, int win_w, int win_h);
+    int          y;
+    int          x;
+    logic [29:0] pixel [0:1];
+
+    expect_lines = 8 * win_h;
+    pairs_per_line = 4 * win_w;
+    expect_pairs = expect_lines * pairs_per_line;
+    case_frames = 1;
+    case_flags = 32'd0;
+    case_name = $sformatf("surface window %0d,%0d %0dx%0d", win_x, win_y, win_w, win_h);
+    for (int line = 0; line < expect_lines; line++) begin
+      for (int p = 0; p < pairs_per_line; p++) begin
+        y = 8 * win_y + line;
+        x = 8 * win_x + 2 * p;
+        for (int k = 0; k < 2; k++)
+          pixel[k] = {picture_luma[y][x + k], picture_cb[y / 2][x / 2], picture_cr[y / 2][x / 2]};
+        expect_mem[line * pairs_per_line + p] = {2'b00, line == 0 && p == 0, p == pairs_per_line - 1, pixel[1], pixel[0]};
+      end
+    end
+    expect_mem[expect_pairs] = EXPECT_END;
+  endtask
+
+  // Beats that a frame of the window reads at ROT 0: one header beat per group of 8 tiles in
+  // each strip and plane, and every payload once.
+  function automatic int window_beats(int win_x, int win_y, int win_w, int win_h);
+    int beats;
+
+    beats = 2 * win_h * ((win_x + win_w - 1) / 8 - win_x / 8 + 1);
+    for (int row = win_y; row < win_y + win_h; row++)
+      for (int col = win_x; col < win_x + win_w; col++)
+        beats += payload_beats[0][row][col] + payload_beats[1][row][col];
+    return beats;
+  endfunction
+
+  // The prefetch has stopped once a read has been made since it began and for 250 ns none is
+  // outstanding and none is requested.
+  task automatic wait_prefetch_stop(int bursts_before, realtime fetch_start, real limit_ns, output real stopped_ns);
+    int bursts;
+    int quiet;
+
+    quiet = 0;
+    while (quiet < 200 && $realtime < fetch_start + limit_ns) begin
+      bursts = axi_memory.ar_count;
+      @(posedge clk_fab);
+      if (axi_memory.ar_count > bursts_before && axi_memory.ar_count == bursts && axi_memory.outstanding == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    stopped_ns = $realtime - fetch_start - (quiet >= 200 ? 250.0 : 0.0);
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     logic [31:0] late;
@@ -1202,9 +1474,9 @@ module munia_pfe_tb;
     rotated_rate = frame_rate;
     measure = 1'b0;
 
-    // ROT 0 frame of the same window
+    // ROT 0 frame of the same window, with ENABLE cleared so that the narrow windows follow
     load_case("workload_r0");
-    run_frame("workload at ROT 0");
+    run_last_frame("workload at ROT 0");
     upright_rate = frame_rate;
     read_expect(REG_CTRL, 32'h2, 32'h0, "COMMIT taken after the workload");
     gap_check = 1'b0;
@@ -1226,6 +1498,60 @@ module munia_pfe_tb;
     $display("FIGURE px_per_cycle_rot0 %0.3f", upright_rate);
     $display("workload: %0d lines measured, %0d pairs, %0d bursts, %0d beats", latency_lines, pairs_accepted,
              axi_memory.ar_count, axi_memory.beat_count);
+
+    narrow_windows();
+  endtask
+
+  // Windows of 2 to 6 tiles at ROT 0 with every read 400 ns long. Each opens once its
+  // prefetch has stopped (at most 22 us after it began), with line strobes two cycles apart so
+  // that every line is owed, and must hold 2 pixels per cycle. The next window is committed
+  // during each frame, so its prefetch begins at that frame's end.
+  task automatic narrow_windows();
+    int      positions [0:5];
+    int      widths [0:5];
+    int      frames_before;
+    int      bursts_before;
+    realtime fetch_start;
+    real     stopped_ns;
+
+    positions = '{7, 0, 3, 3, 0, 4};
+    widths = '{2, 2, 2, 6, 6, 4};
+    plan_mixed(35, 25);
+    build_surface();
+    axi_memory.latency = 320;
+    strobe_period = 2;
+    program_window(positions[0], 3, widths[0], 24);
+    bursts_before = axi_memory.ar_count;
+    commit(1'b1);
+    fetch_start = $realtime;
+    for (int k = 0; k < 6; k++) begin
+      expect_window(positions[k], 3, widths[k], 24);
+      wait_prefetch_stop(bursts_before, fetch_start, 22000.0, stopped_ns);
+      frames_before = frames_checked;
+      line0_check = 1'b1;
+      timing_hold_last = 1'b1;
+      start_frame();
+      if (k < 5) begin
+        apb.write(REG_WIN_POS, {6'd0, 10'd3, 6'd0, 10'(positions[k + 1])});
+        apb.write(REG_WIN_SIZE, {6'd0, 10'd24, 6'd0, 10'(widths[k + 1])});
+        commit(1'b1);
+      end else begin
+        apb.write(REG_CTRL, 32'd0);
+      end
+      timing_hold_last = 1'b0;
+      wait_frame(frames_before, case_name);
+      bursts_before = axi_memory.ar_count;
+      fetch_start = $realtime;
+      line0_check = 1'b0;
+      if (frames_checked > frames_before) begin
+        $display("narrow window X %0d W %0d: %0.3f pixels per cycle (prefetch %0.0f ns, %0d header beats a strip and plane)",
+                 positions[k], widths[k], frame_rate, stopped_ns, (positions[k] + widths[k] - 1) / 8 - positions[k] / 8 + 1);
+        if (frame_rate < 2.0)
+          fail($sformatf("narrow window X %0d W %0d at %0.3f pixels per cycle, expected 2", positions[k], widths[k], frame_rate));
+      end
+    end
+    strobe_period = 0;
+    axi_memory.latency = 6;
   endtask
 
   // TEST: ORIENT
@@ -1265,6 +1591,48 @@ module munia_pfe_tb;
                 "BAD_HEADER");
     clear_irq(IRQ_BAD_HEADER);
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_HEADER, 32'd0, "BAD_HEADER cleared");
+
+    run_last_frame("tiles before the reserved windows");
+    reserved_windows();
+  endtask
+
+  // Windows of the bench surface whose reserved headers are classified a few clk_fab cycles
+  // apart: a 4 x 2 window reserved in both planes, then 2 x 1 windows with both tiles reserved
+  // in luma or in chroma, each fetched for several frames. Every prefetch must set BAD_HEADER.
+  task automatic reserved_windows();
+    plan_mixed(30, 25);
+    for (int row = 1; row < 3; row++) begin
+      for (int col = 1; col < 5; col++) begin
+        plan_luma[row][col] = TILE_RESERVED;
+        plan_chroma[row][col] = TILE_RESERVED;
+      end
+    end
+    plan_luma[5][2] = TILE_RESERVED;
+    plan_luma[5][3] = TILE_RESERVED;
+    plan_chroma[8][6] = TILE_RESERVED;
+    plan_chroma[8][7] = TILE_RESERVED;
+    build_surface();
+    reserved_window_frames(1, 1, 4, 2, 1);
+    reserved_window_frames(2, 5, 2, 1, 3);
+    reserved_window_frames(6, 8, 2, 1, 3);
+  endtask
+
+  task automatic reserved_window_frames(int win_x, int win_y, int win_w, int win_h, int frames);
+    logic [31:0] events;
+
+    clear_irq(IRQ_BAD_HEADER);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_HEADER, 32'd0, "BAD_HEADER before a window with reserved headers");
+    expect_window(win_x, win_y, win_w, win_h);
+    program_window(win_x, win_y, win_w, win_h);
+    commit(1'b1);
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_armed();
+      apb.read(REG_IRQ_STATUS, events);
+      if (events[IRQ_BAD_HEADER] !== 1'b1)
+        fail($sformatf("IRQ_STATUS 0x%08h: BAD_HEADER not set by the prefetch of %s", events, case_name));
+      clear_irq(IRQ_BAD_HEADER);
+      open_frame("window with reserved headers", frame == frames - 1);
+    end
   endtask
 
   // TEST: STALL
@@ -1333,7 +1701,92 @@ module munia_pfe_tb;
       fail("no line counted late in a frame opened 400 ns before its data");
     read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_LATE_LINE, 32'd1 << IRQ_LATE_LINE, "LATE_LINE");
     axi_memory.latency = 6;
-    run_frame("after late lines");
+    run_last_frame("after late lines");
+
+    late_lines_at_port();
+  endtask
+
+  // The bench surface's 2 x 2 window in func_hi, with strobes 2 to 16 cycles apart and px_ready
+  // 1 in half the cycles. The last read of each frame is held, so that the second strip is
+  // still incomplete when the frame opens. It is answered once line 7 has begun at the port,
+  // and px_ready is then held low for 10 to 40 cycles, longer from frame to frame, so that the
+  // strip completes at times on both sides of line 8 falling due. LATE_LINES must count exactly
+  // the lines that are late at the port, and LATE_LINE must be set with them.
+  task automatic late_lines_at_port();
+    int          frames;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] events;
+    int          port_before;
+    int          frames_before;
+    int          frame_beats;
+    int          held;
+    int          late_total;
+    realtime     limit;
+
+    frames = 16;
+    switch_mode(1'b1);
+    plan_mixed(35, 25);
+    build_surface();
+    expect_window(1, 1, 2, 2);
+    program_window(1, 1, 2, 2);
+    frame_beats = window_beats(1, 1, 2, 2);
+    strobe_period = 2;
+    timing_blank_random = 14;
+    ready_percent = 50;
+    late_watch = 1'b1;
+    late_total = 0;
+    clear_irq(IRQ_LATE_LINE);
+    axi_memory.latency = 2;
+    axi_memory.hold_beat = axi_memory.beat_count + frame_beats - 1;
+    commit(1'b1);
+    for (int frame = 0; frame < frames; frame++) begin
+      apb.read(REG_LATE_LINES, late_before);
+      port_before = port_late;
+      limit = $realtime + 3000.0;
+      while (axi_memory.beat_count != axi_memory.hold_beat && $realtime < limit)
+        @(posedge clk_fab);
+      if (axi_memory.beat_count != axi_memory.hold_beat) begin
+        fail($sformatf("frame %0d: %0d beats taken, expected %0d with the frame's last held", frame, axi_memory.beat_count,
+                       axi_memory.hold_beat));
+        axi_memory.hold_beat = -1;
+        return;
+      end
+
+      frames_before = frames_checked;
+      timing_hold_last = frame == frames - 1;
+      start_frame();
+      if (frame == frames - 1) begin
+        apb.write(REG_CTRL, 32'd0);
+        timing_hold_last = 1'b0;
+      end
+      wait (frame_open && pair_index > 7 * pairs_per_line);
+      held = axi_memory.hold_beat;
+      axi_memory.hold_beat = -1;
+      ready_low_until = mixer_cycle + 10 + 2 * frame;
+      wait (axi_memory.beat_count > held);
+      if (frame < frames - 1)
+        axi_memory.hold_beat = axi_memory.beat_count + frame_beats - 1;
+      wait_frame(frames_before, "frame with its last read held");
+      repeat (10)
+        @(posedge clk_apb);
+      apb.read(REG_LATE_LINES, late_after);
+      apb.read(REG_IRQ_STATUS, events);
+      late_total += port_late - port_before;
+      if (late_after[15:0] - late_before[15:0] != 16'(port_late - port_before))
+        fail($sformatf("LATE_LINES rose by %0d in a frame with %0d lines late at the port (px_ready low %0d cycles)",
+                       late_after[15:0] - late_before[15:0], port_late - port_before, 10 + 2 * frame));
+      if (events[IRQ_LATE_LINE] !== (port_late > port_before))
+        fail($sformatf("IRQ_STATUS 0x%08h after a frame with %0d lines late at the port (px_ready low %0d cycles)", events,
+                       port_late - port_before, 10 + 2 * frame));
+      clear_irq(IRQ_LATE_LINE);
+    end
+    late_watch = 1'b0;
+    ready_percent = 100;
+    timing_blank_random = 0;
+    strobe_period = 0;
+    axi_memory.latency = 6;
+    $display("held last read: %0d lines late at the port in %0d frames", late_total, frames);
   endtask
 
   // TEST: AXI
@@ -1378,6 +1831,10 @@ module munia_pfe_tb;
     axi_memory.beat_gap_percent = 0;
     run_frame("short latency");
 
+    // runs of 2 to 4 error responses on beats in consecutive cycles
+    for (int attempt = 0; attempt < 6; attempt++)
+      error_run(attempt % 3 == 1 ? 4 : attempt % 3 == 2 ? 3 : 2);
+
     // fetch slower than the output, so the reader keeps reaching strips still being written
     begin
       int          frames_before;
@@ -1412,6 +1869,37 @@ module munia_pfe_tb;
       fail("no gap in R inside a burst");
     $display("axi: %0d bursts, %0d beats, %0d cycles of gap inside bursts", axi_memory.ar_count, axi_memory.beat_count,
              axi_memory.beat_gaps);
+  endtask
+
+  // The run starts a few beats on, in the prefetch that follows the frame. AXI_ERROR is cleared
+  // before it, and must be set once the run has crossed.
+  task automatic error_run(int beats);
+    int          responses_before;
+    logic [31:0] events;
+    realtime     limit;
+
+    clear_irq(IRQ_AXI_ERROR);
+    read_expect(REG_IRQ_STATUS, 32'd1 << IRQ_AXI_ERROR, 32'd0, "AXI_ERROR before a run of error responses");
+    responses_before = axi_memory.error_responses;
+    axi_memory.error_first_cycle = -1;
+    axi_memory.error_beats = beats;
+    axi_memory.error_beat = axi_memory.beat_count + random_range(6, 14);
+    run_frame("run of error responses");
+    limit = $realtime + 3000.0;
+    while (axi_memory.error_responses < responses_before + beats && $realtime < limit)
+      @(posedge clk_fab);
+    axi_memory.error_beat = -1;
+    axi_memory.error_beats = 1;
+    repeat (30)
+      @(posedge clk_apb);
+    apb.read(REG_IRQ_STATUS, events);
+    if (axi_memory.error_responses != responses_before + beats
+        || axi_memory.error_last_cycle - axi_memory.error_first_cycle != longint'(beats - 1))
+      fail($sformatf("%0d error responses given over %0d clk_fab cycles, expected %0d in consecutive cycles",
+                     axi_memory.error_responses - responses_before,
+                     axi_memory.error_last_cycle - axi_memory.error_first_cycle + 1, beats));
+    else if (events[IRQ_AXI_ERROR] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%08h: AXI_ERROR not set by %0d error responses in consecutive cycles", events, beats));
   endtask
 
   // TEST: MODES
@@ -1590,6 +2078,8 @@ module munia_pfe_tb;
     read_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'd0, "IRQ_ENABLE after an APB reset");
     #3000;
     read_expect(REG_STATUS, 32'h3, 32'h0, "STATUS with ENABLE 0 after an APB reset");
+    read_after_apb_reset(12'h044, 32'hFFFF_FFFF, 32'd0, 1'b1, "unmapped 0x044");
+    read_after_apb_reset(REG_MODE, 32'hFFFF_FCFF, 32'h001, 1'b0, "MODE");
     program_case();
     commit(1'b1);
     run_frame("after APB reset");
@@ -1609,6 +2099,27 @@ module munia_pfe_tb;
     program_case();
     commit(1'b1);
     run_frame("func_lo after power-on reset");
+  endtask
+
+  // The setup phase falls in the first clk_apb cycle after rst_apb_n rises, so the access waits
+  // for the synchronizer and must then complete as at any other time. MODE.ACTIVE and SETTLED
+  // are left out, since they pass synchronizers that restart with the APB reset.
+  task automatic read_after_apb_reset(logic [11:0] address, logic [31:0] mask, logic [31:0] value, logic error_expected,
+                                      string what);
+    logic [31:0] data;
+    logic        error_response;
+
+    apb.sync();
+    rst_apb_n = 1'b0;
+    repeat (3)
+      apb.sync();
+    rst_apb_n = 1'b1;
+    apb.allow_wait = 1'b1;
+    apb.transfer_now(1'b0, address, 32'd0, data, error_response);
+    apb.allow_wait = 1'b0;
+    if ((data & mask) !== value || error_response !== error_expected)
+      fail($sformatf("first access after an APB reset, read of %s: 0x%08h pslverr %0d, expected 0x%08h (mask 0x%08h) pslverr %0d",
+                     what, data, error_response, value, mask, error_expected));
   endtask
 
   task automatic together_reset(logic core, logic fab, logic apb_domain);
@@ -1695,6 +2206,81 @@ module munia_pfe_tb;
 
     abandon_frame(1'b0);
     abandon_frame(1'b1);
+
+    switch_mode(1'b1);
+    drop_with_line_strobe();
+    frame_starts_in_blank();
+  endtask
+
+  // Lines are strobed well apart, so none is owed, and px_frame_start comes with the strobe of
+  // a line not yet asked for. That strobe belongs to the next frame, so no pair of the dropped
+  // frame may follow it. The bench surface's 2 x 2 window at ROT 0 is dropped at line 5 and at
+  // line 8, the first of its second strip, and the next frame must come out whole.
+  task automatic drop_with_line_strobe();
+    int partial_before;
+
+    plan_mixed(35, 25);
+    build_surface();
+    expect_window(1, 1, 2, 2);
+    program_window(1, 1, 2, 2);
+    axi_memory.latency = 6;
+    commit(1'b1);
+    partial_before = frames_partial;
+    allow_partial = 1'b1;
+    drop_check = 1'b1;
+    timing_blank = 3 * pairs_per_line;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      wait_armed();
+      timing_resync_line = attempt == 0 ? 5 : 8;
+      start_frame();
+      wait (!timing_busy);
+      wait_mixer_cycles(8);
+      timing_resync_line = -1;
+    end
+    drop_check = 1'b0;
+    timing_blank = 0;
+
+    // the next set is an empty window, which leaves ENABLE 1 and no frame prefetched
+    apb.write(REG_WIN_SIZE, 32'd0);
+    commit(1'b1);
+    run_frame("frame after drops with a line strobe");
+    drop_guard = 1'b0;
+    allow_partial = 1'b0;
+    if (frames_partial != partial_before + 2)
+      fail($sformatf("%0d frames cut by px_frame_start with a line strobe, expected 2", frames_partial - partial_before));
+    wait_commit_taken();
+    wait_register(REG_IRQ_STATUS, 32'd1 << IRQ_BAD_WINDOW, 32'd1 << IRQ_BAD_WINDOW, 2000.0, "BAD_WINDOW for the empty window");
+    clear_irq(IRQ_BAD_WINDOW);
+  endtask
+
+  // Two px_frame_start strobes 2 or 3 core cycles apart with ENABLE 1 and no frame prefetched.
+  // Each raises RESYNC and counts in RESYNCS, so the bit must be set once they have crossed.
+  task automatic frame_starts_in_blank();
+    logic [31:0] resyncs_before;
+    logic [31:0] resyncs_after;
+    logic [31:0] events;
+
+    expect_quiet = 1'b1;
+    read_expect(REG_STATUS, 32'h3, 32'h0, "STATUS with ENABLE 1 and an empty window");
+    read_expect(REG_CTRL, 32'h3, 32'h1, "CTRL with an empty window");
+    clear_irq(IRQ_RESYNC);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      apb.read(REG_RESYNCS, resyncs_before);
+      wait_mixer_cycles(random_range(1, 60));
+      strobe_pattern = attempt % 2 == 0 ? 4'b0101 : 4'b1001;
+      wait (strobe_pattern == 4'd0);
+      repeat (20)
+        @(posedge clk_apb);
+      apb.read(REG_IRQ_STATUS, events);
+      apb.read(REG_RESYNCS, resyncs_after);
+      if (resyncs_after[15:0] != resyncs_before[15:0] + 16'd2)
+        fail($sformatf("RESYNCS went from %0d to %0d for two px_frame_start strobes in blank", resyncs_before[15:0],
+                       resyncs_after[15:0]));
+      if (events[IRQ_RESYNC] !== 1'b1)
+        fail($sformatf("IRQ_STATUS 0x%08h: RESYNC not set by two px_frame_start strobes %0d cycles apart in blank", events,
+                       attempt % 2 == 0 ? 2 : 3));
+      clear_irq(IRQ_RESYNC);
+    end
   endtask
 
   // A frame abandoned with reads outstanding and ENABLE cleared, so that no prefetch follows.
@@ -2179,20 +2765,31 @@ module munia_pfe_tb;
     rst_apb_n = 1'b0;
     start_clocks();
     startup();
-    case (test_name)
-      "workload": test_workload();
-      "orient":   test_orient();
-      "tiles":    test_tiles();
-      "stall":    test_stall();
-      "axi":      test_axi();
-      "modes":    test_modes();
-      "resets":   test_resets();
-      "resync":   test_resync();
-      "windows":  test_windows();
-      "regs":     test_regs();
-      "lo":       test_lo();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Icarus compares a string case item wrongly, so the test is chosen by if
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "orient")
+      test_orient();
+    else if (test_name == "tiles")
+      test_tiles();
+    else if (test_name == "stall")
+      test_stall();
+    else if (test_name == "axi")
+      test_axi();
+    else if (test_name == "modes")
+      test_modes();
+    else if (test_name == "resets")
+      test_resets();
+    else if (test_name == "resync")
+      test_resync();
+    else if (test_name == "windows")
+      test_windows();
+    else if (test_name == "regs")
+      test_regs();
+    else if (test_name == "lo")
+      test_lo();
+    else
+      fail($sformatf("unknown test %s", test_name));
     #200;
     finish_run("");
   end

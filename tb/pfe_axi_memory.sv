@@ -29,8 +29,10 @@ module pfe_axi_memory (
   logic [39:0] region_base = 40'd0;
   int          latency = 6;                        // cycles from AR to first beat
   int          latency_jitter = 0;
+  int          hold_beat = -1;                     // beat number held back until this is cleared
   int          stall_percent = 0;                  // arready low
-  int          error_beat = -1;                    // beat number given SLVERR
+  int          error_beat = -1;                    // first beat number given SLVERR
+  int          error_beats = 1;                    // beats from it given SLVERR
   int          beat_gap_percent = 0;               // rvalid low inside a burst
   int unsigned random_state = 32'h1234_5678;
 
@@ -41,6 +43,8 @@ module pfe_axi_memory (
   int          error_responses = 0;
   int          outstanding = 0;                    // bursts accepted and not finished
   int          beat_gaps = 0;                      // cycles with rvalid low inside a burst
+  longint      error_first_cycle = -1;             // cycles of the first and last SLVERR beat taken
+  longint      error_last_cycle = -1;
   longint      cycle = 0;
 
   // OUTSTANDING BURSTS
@@ -85,6 +89,11 @@ module pfe_axi_memory (
     for (int i = 0; i < BEATS; i++)
       memory[i] = UNWRITTEN;
     $readmemh(path, memory);
+  endtask
+
+  task automatic clear();
+    for (int i = 0; i < BEATS; i++)
+      memory[i] = UNWRITTEN;
   endtask
 
   task automatic flush();
@@ -177,8 +186,12 @@ module pfe_axi_memory (
         if (rvalid && rready) begin
           if (rdata === UNWRITTEN)
             report($sformatf("read of beat 0x%05h, which the case does not hold", burst_index[0] + beat_in_burst));
-          if (rresp != 2'd0)
+          if (rresp != 2'd0) begin
             error_responses++;
+            if (error_first_cycle < 0)
+              error_first_cycle = cycle;
+            error_last_cycle = cycle;
+          end
           beat_count++;
           beat_in_burst++;
           if (beat_in_burst == burst_beats[0]) begin
@@ -209,14 +222,14 @@ module pfe_axi_memory (
         if (beat_gap)
           beat_gaps++;
 
-        if (burst_index.size() > 0 && cycle >= burst_due[0] && !beat_gap) begin
+        if (burst_index.size() > 0 && cycle >= burst_due[0] && !beat_gap && beat_count != hold_beat) begin
           int index;
 
           index = burst_index[0] + beat_in_burst;
           rvalid = 1'b1;
           rdata = memory[index];
           rlast = (beat_in_burst == burst_beats[0] - 1);
-          rresp = (beat_count == error_beat) ? 2'd2 : 2'd0;
+          rresp = (error_beat >= 0 && beat_count >= error_beat && beat_count < error_beat + error_beats) ? 2'd2 : 2'd0;
         end else begin
           rvalid = 1'b0;
           rlast = 1'b0;
