@@ -376,8 +376,10 @@ Pixel stream
   are released back to back, so at px_ready 1 and with no horizontal blank the stream has
   no gap.
 * px_frame_start comes in the same cycle as line 0's px_line_start.
-* Within a frame no pair is dropped, repeated or invented. A line that is not buffered when
-  it is due goes out as soon as it is, and raises LATE_LINE. When px_frame_start drops a
+* Within a frame no pair is dropped, repeated or invented. A line is due at the port 2 cycles
+  after its strobe, and not before the cycle after the previous line's last pair was taken. A
+  line whose first pair is not valid at the port when it is due goes out as soon as it is
+  buffered, and raises LATE_LINE. When px_frame_start drops a
   frame, pairs of lines already asked for that are offered in the strobe's cycle and the two
   after it may still be taken. A px_line_start in the same cycle as the dropping
   px_frame_start asks for no line. px_valid is 0 from the third cycle after it, and no later
@@ -656,7 +658,7 @@ Fields
    * - 1
      - LATE_LINE
      - core
-     - a line is not buffered when it is due
+     - a line's first pair is not valid at the port when the line is due (Pixel stream)
    * - 2
      - RESYNC
      - core

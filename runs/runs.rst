@@ -263,6 +263,16 @@ parasitics before the tree and no repair after placement.
      - 0 router violations
      - not read
 
+   * - `r27 <r27_repairs_layout.rst>`_
+     - e6311b3, clean clone, 8 threads
+     - first layout of the repaired RTL: global route (hub choice, repairs), detailed routing started
+     - +6.28 at placement, -53.63 at global route (one endpoint)
+     - -0.056 at global route
+     - -7.53 at global route
+     - 0
+     - not reached
+     - 37,028 chip area at synthesis, macros included
+
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and
 parasitics and run through the switch bench), `power in func_lo and scan_shift <r16_mode_power.rst>`_ (r16's ECO database, activity from a

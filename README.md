@@ -16,30 +16,31 @@ and taps left out, macros grey).
 
 ## Status
 
-Release 1.1 (below) is the current release. RTL freeze is declared at commit 4bf175a
-(synthesis: 86,737 cells, 11,074.9 um2; macros 26,260.6 um2; core 285.66 x 238.14 um and die
-289.98 x 242.46 um at 54% and 1.2:1, see the specification's Floorplan section). One RTL change
-has followed it, 12341d6, which makes STATUS.WALKER_BUSY follow the interface specification
-(the reason is named in the commit).
+Release 1.1 (below) is the current release, and every figure in the table below is from its
+build, run r25 (runs/r25_release_build.rst), unless the row says otherwise: `make NUM_CORES=8
+signoff` from a clean clone of c49b307 with an empty build folder, resumed on 416b576 after
+detailed routing. Its sign-off run and its release run gave **SIGNOFF PASS** (29 groups), and
+the clock-tree report passes every line (core insertion 339.8 ps). Three of the project's own
+checks fail on its database and stay in signoff/pending with their figures: the routed switch
+test (low phase 437.5 ps against 454.5), the scan shift simulation's macro-enable check (every
+SRAM and register-file enable changes while the chains shift), and scan_en's timing from 0 ns
+(hold -61.7 ps), for which the interface specification narrows the tester's scan_en window to
+1.0 to 3.0 ns after the clk_test edge.
 
-Every figure below is run r25's (runs/r25_release_build.rst), the build of release 1.1, unless
-the row says otherwise: `make NUM_CORES=8 signoff` from a clean clone of c49b307 with an empty
-build folder, resumed on 416b576 after detailed routing (that commit changes only the routed
-repair), and resumed again in the next session on the same build folder. Its sign-off run
-(`signoff run signoff/munia_pfe.toml -j 4`) gave **SIGNOFF PASS** with 29 groups passed, and
-frozen, antenna, rebuilt, levels and faults not applicable; its release run (`--release`) gave
-**SIGNOFF PASS** as well. The clock-tree report passes every line (core insertion 339.8 ps), so
-the core-insertion miss of release 1.0 is closed. Two of the project's own checks fail on the
-release database and stay in signoff/pending with their figures: the routed switch test (low
-phase 437.5 ps against 454.5) and the scan shift simulation's macro-enable check (every SRAM
-and register-file enable changes while the chains shift), which release 1.2's ECO is to close.
-Four-state reset, the bench assumptions, the clock tree and the cell mix pass, and the 16
-chains shift end to end. runs/signoff.csv still holds r16's figures; r25's record group passes
-against it within 2%.
-
-Later commits leave the RTL, the constraints and the release flow as r25 built them: from
-f8cba4a on they change release 1.2's ECO scripts (eco/, flow/eco_*), the documents and the
-records. A fresh clone on r25's build folder finds every stage of release 1.1 up to date.
+The RTL on main is no longer release 1.1's. RTL freeze was declared at 4bf175a (synthesis:
+86,737 cells, 11,074.9 um2; macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x
+242.46 um at 54% and 1.2:1). The changes since, each with its reason in the commit:
+12341d6 (STATUS.WALKER_BUSY), 9051a54 (every macro enable held inactive while scan_en is 1,
+which release 1.2's ECO patch carried before), 098209b (repairs of five faults seen at the
+ports: events of one kind cancelling each other in IRQ_STATUS, a line strobe that came with a
+dropping frame start, false late lines, the first APB read after an APB reset, and the pixel
+rate of narrow unrotated windows behind 400 ns reads) and 34c576c (the bench checks that fail
+before those repairs and pass after them). e6311b3 gives scan_en the scan inputs' budget from
+0 ns in the flow's constraints and times it on the final database. No routed layout of this
+RTL exists yet: run r27 (runs/r27_repairs_layout.rst) is its first, and what it reached is in
+its record and under open items. Release 1.2, the macro-enable ECO on release 1.1's database,
+was never completed; its scripts stay in eco/ and flow/eco_*, outside the build, and run at
+ba3d132.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
@@ -62,7 +63,8 @@ records. A fresh clone on r25's build folder finds every stage of release 1.1 up
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r25 |
 | size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 standard cells and 13 macros synthesized; 90,597 standard cells placed | r25 (signoff size; synthesis report) |
 | mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.5 ps (SS), 446.8 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r25, r16 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures), to be closed by release 1.2 | r25, scripts/scan_shift_sim.py (pending: scan_shift) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures); the current RTL holds the enables inactive, not yet laid out | r25, scripts/scan_shift_sim.py (pending: scan_shift) |
+| scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | **missed**: hold -61.7 ps at the SE pin of u_luma_rotation.u_line_reader.column_data[11], 37.5 ps of wire from the scan_en port, with the window from 0.0 ns; from 1.0 ns it passes (setup +3,789.9 ps, hold +938.3 ps), so the interface specification narrows the tester's window to 1.0 to 3.0 ns until a layout meets it | r25 (the session of f8cba4a on release 1.1's database; pending: scan_enable) |
 | no unknown control output after reset | none | pass (181 checks) | r25, scripts/reset_xcheck.py |
 | SLVT share | at most 35% | 6.5% | r25, scripts/cell_mix.py |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r25 sign-off run (coverage, mutants) |
@@ -154,30 +156,42 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the 53 mW out.
   Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
   only TT and one seed were run.
-- During scan shift the SRAMs' chip and write enables come from scan flops, so the banks are
-  read and written at random while the chains shift (186 to 231 changes of each SRAM's ce_in
-  in 400 shift cycles). Release 1.2 holds every macro enable at 0 while scan_en is high, as an
-  ECO (the specification's Scan section). The scan shift simulation checks this, with four
-  capture patterns and the macros' contents, so it fails on the release database until the
-  ECO's database is built (signoff/pending). On run r22's placed database it fails 91 checks
-  (every enable pin toggles and every memory changes in shift), and with the ECO's gates put
-  in it passes all 118; the chains shift in both. On release 1.1's database it fails the
-  same 91 checks. The ECO's script and sign-off configuration have been tried on copies of
-  run r22's placed and global-routed databases without detailed routing (the design review,
-  section Release 1.2 macro enable ECO). Since f8cba4a the ECO also times scan_en between
-  shift and capture (the interface specification's Scan test window, 1.0 to 3.0 ns after a
-  rising edge of clk_test); on release 1.1's database that session passes (scan_en setup
-  +3,789.9 ps, hold +938.3 ps at the SE pins). Run r26 made the edit on release 1.1's routed
-  database (25 gates, 37 swept, 17 hold buffers, 232 nets to route again;
-  runs/r26_enable_eco.rst), but its detailed routing was stopped unfinished at the session's
-  end, so the ECO's routed database has not been built, and `make signoff-eco` has not run.
+- No routed layout of the current RTL exists. Run r27 (runs/r27_repairs_layout.rst) placed it
+  (func_hi +6.28 ps at placement), built the tree and routed it globally with no overflow; at
+  the end of global routing setup reads -53.6 ps at one endpoint (a long wire to
+  u_luma_rotation.u_line_reader.column_data[2]) and hold -7.5 ps, and the hub choice set the
+  core tree's floor at 341.4 ps. Detailed routing, the routed repair, the ECO, the sign-off run
+  and the project's own checks on it are still to come, so none of the repairs has a signed-off
+  layout yet, and release 1.1 stays the release.
+- scan_en with its window from 0.0 ns misses hold on release 1.1 (-61.7 ps, signoff/pending),
+  hence the tester's 1.0 ns rule in the interface specification. The current flow's constraints
+  budget scan_en from 0.0 ns so that hold repair sees it, and scripts/scan_enable_timing.tcl
+  times it on the final database; that script has not run yet, since no final database of the
+  current RTL exists, and it has not yet been seen to fail on a bad input (SCAN_ENABLE_SDC with
+  a later clk_test reference is the way to show that).
+- The crossing entry for Gray pointers names only the binary bits that synthesis shares with
+  the top Gray bits. In signoff/munia_pfe.toml that is each descriptor queue's write_pointer[4]
+  (r27's synthesis), and the crossing check passes 20 of 20 on r27's tree database. The
+  release 1.2 configuration (signoff/munia_pfe_eco.toml) names read_pointer[4] of the chroma
+  queue and bit 6 of each return-buffer write pointer, as its patched synthesis shared them; its
+  crossing check has not run, since its database (release 1.1's with the ECO) is not built.
+- Release 1.2's macro-enable ECO (eco/, flow/eco_cones.*, flow/eco_enables.tcl,
+  flow/eco_timing.tcl, signoff/munia_pfe_eco.toml) is outside the build: the RTL carries the
+  change since 9051a54. Its scripts run at ba3d132 on release 1.1's build (run r26 made its edit
+  and routing, and was stopped before its last timing modes). Power in scan_shift before and
+  after the change has not been measured.
+- Until 34c576c the bench's run selection did not work under Icarus 13 (a case statement on a
+  string), so every `+test=` run there was the workload run. Sign-off's bench group, which
+  builds with Verilator, ran every run as named.
+- The late-line check of the stall run uses a held read and px_ready held low around the change
+  of strip. Random px_ready with reads answered at once or after 600 ns showed no false count
+  in 240 frames on the RTL before the repair, so that stimulus is not in the bench.
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on a clean clone of f3293a4 with an empty HOME in 31.3 minutes, beside
-  release 1.2's ECO routing (r26); earlier 33 minutes on b00d3f6 beside r22's global routing
-  and 23.6 minutes alone on 8a9aeb5, against an aim of 20 minutes. Later commits change only
-  the ECO's sign-off configuration, documents and records, which CI does not read.
+- CI passed 10 of 10 on a clean clone of 9f59593 with an empty HOME in 25.3 minutes, beside
+  r27's detailed routing, against an aim of 20 minutes. Later commits change only documents and
+  records, which CI does not read.
 
 ## Layout of the repository
 
@@ -187,9 +201,9 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 | tb/ | self-checking top-level testbench and the macro models |
 | model/ | reference model and the generator of tests/cases/ |
 | tests/ | generated cases, the clock switch test |
-| constraints/ | SDC for func_hi, func_lo and scan_shift |
+| constraints/ | SDC for func_hi, func_lo and scan_shift, and scan_enable (scan shift with scan_en free) for the project's own scan_en timing |
 | flow/ | ORFS configuration and the project's Tcl hooks |
-| eco/ | the release 1.2 ECO's RTL patch, its make rules and design file |
+| eco/ | release 1.2's macro-enable ECO (RTL patch, make rules, scan_en window, design file), outside the build since the RTL carries the change; it runs at ba3d132 |
 | scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface specification, design review |
@@ -212,10 +226,7 @@ downloaded.
 | `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
 | `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database (threshold-voltage swaps) |
 | `make eco-route` | slew, capacitance and hold repair on the routed database with the touched nets routed again (flow variant reroute); a stage of `make eco` and `make signoff` |
-| `make eco-rtl`, `make eco-synth` | the release 1.2 ECO's RTL: rtl/ copied to build/eco/rtl with the patches in eco/ applied, and its synthesis as the flow variant eco_rtl |
-| `make eco-enables` | the release 1.2 ECO on the released database (flow/eco_enables.tcl, flow variant eco_enables): the patched synthesis's gates, hold repair on the new nets only, the touched nets routed again, and every mode timed after routing (flow/eco_timing.tcl), which stops the ECO on a miss; run r26 on release 1.1's database stopped during detailed routing |
-| `make signoff-eco` | the ECO database judged by signoff/munia_pfe_eco.toml, the scan shift simulation and the clock-tree report; not yet run |
-| `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh) and the hand-off views, about 6 hours on 8 threads (r16); `make signoff-eco` joins it with release 1.2; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh: scan shift, scan_en timing, reset, bench assumptions, switch, routed switch, clock tree, cell mix) and the hand-off views, about 6 hours on 8 threads (r16); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF (a max and a min model each, calibrated on flat timing), insertion delay, and their read-back, which fails on any port where a model is optimistic (doc/integration.rst) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 | `scripts/bench_assumptions.sh` | every bench run on the RTL with the return buffer's proof conditions checked (tb/return_buffer_assumptions.sv); plusargs such as `+return_buffer_chroma_words=22` set other limits |
