@@ -252,17 +252,20 @@ utl::info FLW 782 "routed repair: [dict size $changed_cells] cells new or change
   [dict size $near_cells] cells beside them, $rerouted nets to route again"
 global_route -end_incremental
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set ::eco_route_arguments {}
+append_env_var ::eco_route_arguments dbProcessNode -db_process_node 1
+append_env_var ::eco_route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::eco_route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+proc eco_detailed_route {} {
+  detailed_route {*}$::eco_route_arguments -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
+    -verbose 1
+}
+
 # Should a pin still lack an access point, its net loses its wires and the router starts again.
+# The router's messages are read back from a copy taken by tee: log_begin wrote an empty file.
 for {set attempt 1} {1} {incr attempt} {
   set log [file join $::env(REPORTS_DIR) 6_0_eco_route_drt_$attempt.log]
-  log_begin $log
-  set failed [catch {detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
-    -verbose 1} message]
-  log_end
+  set failed [catch {tee -file $log eco_detailed_route} message]
   if {!$failed} {
     break
   }
