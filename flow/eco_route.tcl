@@ -288,6 +288,12 @@ for {set attempt 1} {1} {incr attempt} {
 if {![design_is_routed]} {
   utl::error FLW 783 "routed repair: the design has unrouted nets"
 }
+set stream [open $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$violations > 0} {
+  utl::error FLW 850 "routed repair: $violations routing violations left, see 6_0_eco_route_drc.rpt"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
