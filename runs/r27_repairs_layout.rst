@@ -44,6 +44,10 @@ Stages
      - 37 min 44 s
      - 4.1 GB
      - timing probes (2 to 4 threads)
+   * - detailed route (5_2_route)
+     - 57 min 58 s
+     - 37.8 GB
+     - a CI replica (25 min)
 
 Synthesis gives 87,379 cells (release 1.1's patched RTL: 86,835), 37,028 um2 of chip area
 with the macros.
@@ -111,3 +115,112 @@ The flow's hold repair put a hold buffer (hold16991, HB1xp67) on scan_en's port 
 this estimate the window from 0 ns is met (release 1.1, extracted: -61.7 ps). The sign-off
 figure is scripts/scan_enable_timing.tcl on the final database with its SPEF, which has not
 run.
+
+Detailed route
+--------------
+
+Violations after each pass: 32,110, 3,221, 1,809, 36, 4, 4 and 0. Routed wire 824,979 um and
+1,007,127 vias (release 1.1: 833,127 um and 1,004,891 vias).
+
+Final report and the routed database
+------------------------------------
+
+Fill and the stock final report took 6 min (6_report 5 min 18 s, 4.6 GB). The routed repair's
+session (flow/eco_route.tcl) times the routed database first, with the flow's constraints and
+the extracted parasitics::
+
+    tns max -13.18
+    worst slack max -4.22
+    worst slack min -14.65
+
+scripts/scan_enable_timing.tcl on this database (base/6_final.odb and its SPEF), SS and FF::
+
+    [INFO FLW-0842] scan_en timing: worst setup 4168.74 ps at u_chroma_decoder.beat_word[0][21]$_DFFE_PP_/SE
+    [INFO FLW-0842] scan_en timing: worst hold 47.21 ps at u_luma_rotation.bank_ce[1]$_SDFF_PP0_/SE
+    [INFO FLW-0843] scan_en timing: 2 pins over their transition limit
+    [ERROR FLW-0844] scan_en timing: a miss, paths in .../scan_enable_base/paths.txt
+
+The window from 0 ns is met in setup and hold. The check still fails, on two pins over the
+320 ps transition limit (wire20550/A at 486.0 ps and place13955/A at 327.3 ps), which are the
+long wires that the routed repair takes next; the count is the whole design's, not only
+scan_en's. With SCAN_ENABLE_SDC setting scan_en's minimum input delay to -200 ps (a bad input),
+the same database fails hold by 152.79 ps at the same SE pin, as it must.
+
+scripts/clock_tree_report.tcl on this database (6_final.odb, SS, extracted)::
+
+    func_hi  core  from clk_disp  11371 sinks  insertion min  236.7  mean  290.8  max  349.7  skew  71.6 ps
+    func_hi  fab   from clk_fab    4407 sinks  insertion min  239.6  mean  289.5  max  333.9  skew  58.2 ps
+    func_hi  apb   from clk_apb     632 sinks  insertion min  241.3  mean  264.4  max  287.0  skew   7.4 ps
+    PASS func_hi core insertion (max)              349.7 ps (limit 350)
+    PASS func_lo core insertion (max)              347.2 ps (limit 350)
+    11 passed, 0 failed
+
+Every line passes, the core's insertion by 0.3 ps (release 1.1: 339.8 ps, skew 63.4 ps).
+
+Routed repair
+-------------
+
+flow/eco_route.tcl (flow variant reroute) on that database::
+
+    [INFO FLW-0789] routed repair: 7 buffers on long wires
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 6 nets.
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    [INFO FLW-0782] routed repair: 41 cells new or changed, 542 cells beside them, 768 nets to route again
+
+The seven long-wire buffers sit halfway along the wires to the south-east corner, wire20550's
+among them. Its first start stopped 6 minutes into detailed routing::
+
+    [ERROR DRT-1231] Pin u_apb_regs.y_pay_base_q\[7\]$_SDFFE_PN0P_/SE does not have access point
+    [ERROR FLW-0784] routed repair: detailed routing stopped: DRT-1231
+
+The script routes such a pin's net again, but it read the router's messages from a file that
+log_begin had opened and never written, so it found no pin and stopped. 94f6bbd takes the copy
+with tee instead, and the stage was started again from the routed database with that script::
+
+    [INFO FLW-0786] routed repair: net15723 routed again for u_apb_regs.y_pay_base_q\[7\]$_SDFFE_PN0P_/SE
+
+The second start routed the 768 nets and net15723, but the router did not converge: after
+2,239 violations in the first pass it stood at 460 from the 8th pass to the 64th and last
+(261 shorts, 153 end-of-line keep-outs, 20 metal spacing, 14 end-of-line spacing, 8 cut
+spacing, 4 cut shorts, spread over the die; the most at one place are 18 between VDD and
+net21065). The script checks only that no net is left unrouted, so the stage ended normally
+at 07:00 with those violations in its database. Its own timing after routing::
+
+    tns max -13.18
+    worst slack max -4.22
+    worst slack min 0.12
+
+So the hold repair on the routed database worked (-14.65 to +0.12 ps), but the repaired
+database is not clean, and nothing after it is fit for sign-off. Since 5cd7d61 the script
+fails when the router's report lists a violation (FLW-0850; on this run's report it fails with
+460, on the flow's own clean report of 5_route it counts 0). Detailed routing of the repaired
+database from its destroyed wires and kept guides, as the help's ECO notes describe for this
+router, is the next step; it was not tried.
+
+ECO on the unclean database
+---------------------------
+
+The chain went on to the ECO stage (flow/eco.tcl, flow variant eco) on the routed repair's
+database, 6 min 40 s, to see what threshold-voltage swaps leave there::
+
+    tns max -12.94
+    worst slack max -4.18
+    worst slack min -12.88
+    [INFO FLW-0752] ECO setup round: setup -4.18 -> 3.26 ps, hold -12.88 -> -12.88 ps
+    [INFO FLW-0752] ECO hold round: setup 3.26 -> 3.26 ps, hold -12.88 -> -9.44 ps
+    [INFO FLW-0747] ECO: 0 swaps for transition, 6 for setup, 2 for hold
+
+Setup closes by swaps (+3.26 ps); one hold endpoint stays at -9.44 ps. The ECO session reads
+hold 13 ps worse than the routed repair's own report (+0.12 ps) on the same database, which was
+not looked into. These figures rest on a database with 460 routing violations and are not
+sign-off figures; the sign-off command was not run on r27.
+
+scripts/scan_enable_timing.tcl on the ECO stage's database passes::
+
+    [INFO FLW-0842] scan_en timing: worst setup 4164.17 ps at u_chroma_decoder.beat_word[0][21]$_DFFE_PP_/SE
+    [INFO FLW-0842] scan_en timing: worst hold 49.18 ps at u_luma_rotation.bank_ce[1]$_SDFF_PP0_/SE
+    [INFO FLW-0843] scan_en timing: 0 pins over their transition limit
+
+With the routed repair's long-wire buffers, the two transitions are gone. The window from 0 ns
+is therefore met wherever r27 was timed, but on no clean database yet.

@@ -265,12 +265,12 @@ parasitics before the tree and no repair after placement.
 
    * - `r27 <r27_repairs_layout.rst>`_
      - e6311b3, clean clone, 8 threads
-     - first layout of the repaired RTL: global route (hub choice, repairs), detailed routing started
-     - +6.28 at placement, -53.63 at global route (one endpoint)
-     - -0.056 at global route
-     - -7.53 at global route
+     - first layout of the repaired RTL: detailed route clean (core insertion 349.7 ps); routed repair did not converge
+     - +6.28 at placement, -53.63 at global route, -4.22 routed
+     - -0.056 at global route, -0.013 routed
+     - -7.53 at global route, -14.65 routed, +0.12 after the routed repair
      - 0
-     - not reached
+     - 0 routed, 460 after the routed repair
      - 37,028 chip area at synthesis, macros included
 
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's

@@ -36,9 +36,10 @@ ports: events of one kind cancelling each other in IRQ_STATUS, a line strobe tha
 dropping frame start, false late lines, the first APB read after an APB reset, and the pixel
 rate of narrow unrotated windows behind 400 ns reads) and 34c576c (the bench checks that fail
 before those repairs and pass after them). e6311b3 gives scan_en the scan inputs' budget from
-0 ns in the flow's constraints and times it on the final database. No routed layout of this
-RTL exists yet: run r27 (runs/r27_repairs_layout.rst) is its first, and what it reached is in
-its record and under open items. Release 1.2, the macro-enable ECO on release 1.1's database,
+0 ns in the flow's constraints and times it on the final database. Run r27
+(runs/r27_repairs_layout.rst) is this RTL's first layout. It is routed with no violation, but
+its routed repair did not converge, so no database of this RTL has passed or been put to the
+sign-off command; what it reached is in its record and under open items. Release 1.2, the macro-enable ECO on release 1.1's database,
 was never completed; its scripts stay in eco/ and flow/eco_*, outside the build, and run at
 ba3d132.
 
@@ -156,19 +157,23 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the 53 mW out.
   Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
   only TT and one seed were run.
-- No routed layout of the current RTL exists. Run r27 (runs/r27_repairs_layout.rst) placed it
-  (func_hi +6.28 ps at placement), built the tree and routed it globally with no overflow; at
-  the end of global routing setup reads -53.6 ps at one endpoint (a long wire to
-  u_luma_rotation.u_line_reader.column_data[2]) and hold -7.5 ps, and the hub choice set the
-  core tree's floor at 341.4 ps. Detailed routing, the routed repair, the ECO, the sign-off run
-  and the project's own checks on it are still to come, so none of the repairs has a signed-off
-  layout yet, and release 1.1 stays the release.
+- The current RTL has no signed-off layout, and release 1.1 stays the release. Run r27
+  (runs/r27_repairs_layout.rst, from e6311b3) placed it (func_hi +6.28 ps), routed it
+  globally with no overflow (hub choice: core floor 341.4 ps) and in detail with 0 violations
+  in 58 minutes (824,979 um); the routed database reads setup -4.22 ps and hold -14.65 ps in
+  the flow's own timing. Its routed repair (768 nets routed again) first stopped at a pin
+  without an access point, which 94f6bbd now routes again, and on its second start the router
+  stuck at 460 violations, which 5cd7d61 now makes a failure of the stage. The routed repair,
+  the ECO, the sign-off run and the project's own checks on a clean database are still to come.
 - scan_en with its window from 0.0 ns misses hold on release 1.1 (-61.7 ps, signoff/pending),
   hence the tester's 1.0 ns rule in the interface specification. The current flow's constraints
   budget scan_en from 0.0 ns so that hold repair sees it, and scripts/scan_enable_timing.tcl
-  times it on the final database; that script has not run yet, since no final database of the
-  current RTL exists, and it has not yet been seen to fail on a bad input (SCAN_ENABLE_SDC with
-  a later clk_test reference is the way to show that).
+  times it on the final database. On r27 it meets the window: on the routed database (hold
+  +47.2 ps, but two long-wire transitions over the limit fail the check) and on the ECO stage's
+  database (hold +49.2 ps, setup +4,164.2 ps, no transition over the limit: pass), which keeps
+  the routed repair's 460 routing violations. With scan_en's minimum input delay at -200 ps
+  (a bad input) it fails hold by 152.8 ps. The 1.0 ns rule stays until a clean database meets
+  0 ns.
 - The crossing entry for Gray pointers names only the binary bits that synthesis shares with
   the top Gray bits. In signoff/munia_pfe.toml that is each descriptor queue's write_pointer[4]
   (r27's synthesis), and the crossing check passes 20 of 20 on r27's tree database. The
