@@ -157,6 +157,11 @@ scripts/clock_tree_report.tcl on this database (6_final.odb, SS, extracted)::
 
 Every line passes, the core's insertion by 0.3 ps (release 1.1: 339.8 ps, skew 63.4 ps).
 
+scripts/scan_shift_sim.py on this database: 118 passed, 0 failed. All 16 chains shift a
+pattern end to end, no macro enable pin changes in any shift cycle, and no macro's memory
+changes over a shift (release 1.1: 91 failures of those checks), so the macro enables of the
+RTL hold in the layout.
+
 Routed repair
 -------------
 

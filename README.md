@@ -39,13 +39,13 @@ before those repairs and pass after them). e6311b3 gives scan_en the scan inputs
 0 ns in the flow's constraints and times it on the final database. Run r27
 (runs/r27_repairs_layout.rst) is this RTL's first layout. It is routed with no violation, but
 its routed repair did not converge, so no database of this RTL has passed or been put to the
-sign-off command; what it reached is in its record and under open items. Release 1.2, the macro-enable ECO on release 1.1's database,
-was never completed; its scripts stay in eco/ and flow/eco_*, outside the build, and run at
-ba3d132.
+sign-off command; what it reached is in its record and under open items. Release 1.2, the
+macro-enable ECO on release 1.1's database, was never completed; its scripts stay in eco/ and
+flow/eco_*, outside the build, and run at ba3d132.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame | r25 sign-off run (bench) |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame; on the current RTL also 2.0 in each of six narrow ROT 0 windows behind 400 ns reads (release 1.1's RTL: down to 1.06) | r25 sign-off run (bench); current RTL: bench group of the CI replica on 9f59593 |
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
 | setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.1 ps (func_hi, SS, u_luma_rotation.bank_write_word[84] into luma bank 4; an SRAM pin, estimate); func_lo +127.1, scan_shift +188.8 ps at SS | r25 (signoff slack) |
 | hold at SS, TT and FF | 0 ps | worst +1.4 ps at FF in every mode (u_walker.u_chroma.read_select[24] to u_walker.u_luma.u_payload_walk.operand[27]) | r25 (signoff slack) |
@@ -64,7 +64,7 @@ ba3d132.
 | signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r25 |
 | size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 standard cells and 13 macros synthesized; 90,597 standard cells placed | r25 (signoff size; synthesis report) |
 | mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.5 ps (SS), 446.8 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r25, r16 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures); the current RTL holds the enables inactive, not yet laid out | r25, scripts/scan_shift_sim.py (pending: scan_shift) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures); the current RTL holds the enables inactive, and r27's routed database passes all 118 checks | r25, r27, scripts/scan_shift_sim.py (pending: scan_shift) |
 | scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | **missed**: hold -61.7 ps at the SE pin of u_luma_rotation.u_line_reader.column_data[11], 37.5 ps of wire from the scan_en port, with the window from 0.0 ns; from 1.0 ns it passes (setup +3,789.9 ps, hold +938.3 ps), so the interface specification narrows the tester's window to 1.0 to 3.0 ns until a layout meets it | r25 (the session of f8cba4a on release 1.1's database; pending: scan_enable) |
 | no unknown control output after reset | none | pass (181 checks) | r25, scripts/reset_xcheck.py |
 | SLVT share | at most 35% | 6.5% | r25, scripts/cell_mix.py |
