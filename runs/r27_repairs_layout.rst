@@ -162,6 +162,18 @@ pattern end to end, no macro enable pin changes in any shift cycle, and no macro
 changes over a shift (release 1.1: 91 failures of those checks), so the macro enables of the
 RTL hold in the layout.
 
+The sign-off command's slack group on this database (``signoff run signoff/munia_pfe.toml -D
+variant=base --only slack -j 4``, own --out, 6 min 28 s) agrees with the flow's figures::
+
+    FAIL  slack        62 of 66 items passed, 388 s
+      fail setup/func_hi/SS: -0.004224 ns, u_frame_ctrl.cfg_rot[0]$_SDFFE_PN0P_/QN to u_luma_rotation.u_write_assembly.segment[6][67]$_DFFE_PP_/D; 6 of 35234 endpoints miss, by 0.01318 ns in all
+      fail hold/func_hi/FF: -0.009499 ns, u_output.px_data[31]$_SDFFE_PN0P_/QN to u_luma_rotation.bank_address[5][6]$_DFF_P_/SI; 1 of 35211 endpoints miss
+      fail hold/func_lo/FF: the same endpoint, -0.009499 ns
+      fail hold/scan_shift/FF: -0.009499 ns at the same endpoint; 23 of 35200 endpoints miss, by 0.04804 ns in all
+
+These are the misses that the routed repair and the ECO are there to take (release 1.1 at the
+same point: setup -20.47 ps, hold +1.38 ps).
+
 Routed repair
 -------------
 

@@ -160,8 +160,10 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The current RTL has no signed-off layout, and release 1.1 stays the release. Run r27
   (runs/r27_repairs_layout.rst, from e6311b3) placed it (func_hi +6.28 ps), routed it
   globally with no overflow (hub choice: core floor 341.4 ps) and in detail with 0 violations
-  in 58 minutes (824,979 um); the routed database reads setup -4.22 ps and hold -14.65 ps in
-  the flow's own timing. Its routed repair (768 nets routed again) first stopped at a pin
+  in 58 minutes (824,979 um). On the routed database the sign-off command's slack group reads
+  setup -4.2 ps (6 endpoints, func_hi SS) and hold -9.5 ps (FF, 1 endpoint in the functional
+  modes, 23 in scan_shift), 62 of 66 items passing; the clock-tree report passes 11 of 11 (core
+  349.7 ps) and the scan shift simulation 118 of 118. Its routed repair (768 nets routed again) first stopped at a pin
   without an access point, which 94f6bbd now routes again, and on its second start the router
   stuck at 460 violations, which 5cd7d61 now makes a failure of the stage. The routed repair,
   the ECO, the sign-off run and the project's own checks on a clean database are still to come.
