@@ -158,15 +158,16 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
   only TT and one seed were run.
 - The current RTL has no signed-off layout, and release 1.1 stays the release. Run r27
-  (runs/r27_repairs_layout.rst, from e6311b3) placed it (func_hi +6.28 ps), routed it
-  globally with no overflow (hub choice: core floor 341.4 ps) and in detail with 0 violations
-  in 58 minutes (824,979 um). On the routed database the sign-off command's slack group reads
-  setup -4.2 ps (6 endpoints, func_hi SS) and hold -9.5 ps (FF, 1 endpoint in the functional
-  modes, 23 in scan_shift), 62 of 66 items passing; the clock-tree report passes 11 of 11 (core
-  349.7 ps) and the scan shift simulation 118 of 118. Its routed repair (768 nets routed again) first stopped at a pin
-  without an access point, which 94f6bbd now routes again, and on its second start the router
-  stuck at 460 violations, which 5cd7d61 now makes a failure of the stage. The routed repair,
-  the ECO, the sign-off run and the project's own checks on a clean database are still to come.
+  (runs/r27_repairs_layout.rst, from e6311b3) placed it (func_hi +6.28 ps), routed it globally
+  with no overflow (hub choice: core floor 341.4 ps) and in detail with 0 violations in 58
+  minutes (824,979 um). On the routed database the sign-off command's slack group reads setup
+  -4.2 ps (6 endpoints, func_hi SS) and hold -9.5 ps (FF, 1 endpoint in the functional modes, 23
+  in scan_shift), 62 of 66 items passing; the clock-tree report passes 11 of 11 (core 349.7 ps)
+  and the scan shift simulation 118 of 118. Its routed repair (768 nets routed again) first
+  stopped at a pin without an access point, which 94f6bbd now routes again, and on its second
+  start the router stuck at 460 violations, which 5cd7d61 now makes a failure of the stage. The
+  routed repair, the ECO, the sign-off run and the project's own checks on a clean database are
+  still to come.
 - scan_en with its window from 0.0 ns misses hold on release 1.1 (-61.7 ps, signoff/pending),
   hence the tester's 1.0 ns rule in the interface specification. The current flow's constraints
   budget scan_en from 0.0 ns so that hold repair sees it, and scripts/scan_enable_timing.tcl
@@ -196,9 +197,9 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on a clean clone of 9f59593 with an empty HOME in 25.3 minutes, beside
-  r27's detailed routing, against an aim of 20 minutes. Later commits change only documents and
-  records, which CI does not read.
+- CI passed 10 of 10 on a clean clone of 9753735 with an empty HOME in 21.7 minutes, beside a
+  sign-off timing probe, and on 9f59593 in 25.3 minutes beside r27's detailed routing, against
+  an aim of 20 minutes. Later commits change only documents and records, which CI does not read.
 
 ## Layout of the repository
 
