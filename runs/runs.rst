@@ -273,6 +273,16 @@ parasitics before the tree and no repair after placement.
      - 0 routed, 460 after the routed repair
      - 37,028 chip area at synthesis, macros included
 
+   * - `r28 <r28_eco_crossings.rst>`_
+     - f3293a4 (release 1.1), clean clone, 4 threads, to the tree only
+     - release 1.2 configuration's crossing check on release 1.1's netlist: 19 of 19 once the Gray-pointer entry names the three shared bits
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and
 parasitics and run through the switch bench), `power in func_lo and scan_shift <r16_mode_power.rst>`_ (r16's ECO database, activity from a

@@ -120,7 +120,7 @@ reason = "clock switch leg states into the core and APB clocks through two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_luma_desc_fifo.write_gray", "u_luma_desc_fifo.read_gray", "u_luma_desc_fifo.read_pointer[4]", "u_chroma_desc_fifo.write_gray", "u_chroma_desc_fifo.read_gray", "u_chroma_desc_fifo.read_pointer[4]", "u_return_buffer.write_gray", "u_return_buffer.write_pointer[0][6]", "u_return_buffer.write_pointer[1][6]", "u_return_buffer.read_gray"]
+from = ["u_luma_desc_fifo.write_gray", "u_luma_desc_fifo.read_gray", "u_luma_desc_fifo.read_pointer[4]", "u_chroma_desc_fifo.write_gray", "u_chroma_desc_fifo.read_gray", "u_chroma_desc_fifo.read_pointer[4]", "u_return_buffer.write_gray", "u_return_buffer.write_pointer[1][6]", "u_return_buffer.read_gray"]
 reason = "Gray-coded queue pointers through two-flop synchronizers. Synthesis shares the top Gray bit with the binary pointer's top bit, which has the same value."
 
 [[crossing]]

@@ -180,9 +180,12 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The crossing entry for Gray pointers names only the binary bits that synthesis shares with
   the top Gray bits. In signoff/munia_pfe.toml that is each descriptor queue's write_pointer[4]
   (r27's synthesis), and the crossing check passes 20 of 20 on r27's tree database. The
-  release 1.2 configuration (signoff/munia_pfe_eco.toml) names read_pointer[4] of the chroma
-  queue and bit 6 of each return-buffer write pointer, as its patched synthesis shared them; its
-  crossing check has not run, since its database (release 1.1's with the ECO) is not built.
+  release 1.2 configuration (signoff/munia_pfe_eco.toml) names the bits that release 1.1's
+  synthesis shares: read_pointer[4] of both queues and bit 6 of the chroma plane's return-buffer
+  write pointer. Its crossing check passes 19 of 19 on release 1.1's netlist, rebuilt to the
+  clock tree (run r28, runs/r28_eco_crossings.rst); with bit 6 of the luma plane's pointer
+  listed as well it failed, as that bit is not shared. The ECO's own routed database is not
+  built on this machine, so the check has not run on it.
 - Release 1.2's macro-enable ECO (eco/, flow/eco_cones.*, flow/eco_enables.tcl,
   flow/eco_timing.tcl, signoff/munia_pfe_eco.toml) is outside the build: the RTL carries the
   change since 9051a54. Its scripts run at ba3d132 on release 1.1's build (run r26 made its edit
