@@ -53,8 +53,9 @@ gds: final
 	$(ORFS) gds
 
 # ROUTED REPAIR
-# Slew, capacitance and hold repaired by the resizer on the routed database, the touched nets
-# routed again (flow/eco_route.tcl), as the flow variant reroute, with the stock final report.
+# Slew, capacitance and hold repaired by the resizer on the routed database, then every net
+# routed again from its kept guides (flow/eco_route.tcl), as the flow variant reroute, with the
+# stock final report.
 REROUTE_RESULTS = $(FLOW_WORK)/results/asap7/munia_pfe/reroute
 
 eco-route: final

@@ -3,8 +3,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 # ROUTED REPAIR
 # Slew, capacitance and hold on the routed database, with the final report's extraction, by the
-# resizer, and the touched nets routed again: a stage of make signoff between the routed database
-# and the threshold-voltage swaps. r08's routed slews came out up to 43% over the
+# resizer, and then every net routed again from its guides: a stage of make signoff between the
+# routed database and the threshold-voltage swaps. r08's routed slews came out up to 43% over the
 # global-route estimate on a few long nets (458 ps at SS against 320), beyond the flow's 30%
 # margin, and hold missed by 4 ps at FF. This runs as its own flow variant and writes 6_1_fill.odb
 # there, so that the stock final report and GDS steps follow it; flow/eco.tcl swaps threshold
@@ -142,13 +142,15 @@ proc long_wire_repair {limit master} {
   return $index
 }
 
-# The margins are the routed database's, not the estimates': 10% of slew and capacitance, and no
-# hold margin, since the extraction is per corner here as in sign-off. Setup is left to the
+# The margins are the routed database's, not the estimates': 10% of slew and capacitance. Hold
+# gets 8 ps, since every net is routed again below and a full reroute from kept guides moves
+# slack by a few picoseconds either way; r27's base database, repaired by the flow with 10 ps on
+# its estimates, read -9.5 ps at FF in sign-off. Setup is left to the
 # threshold-voltage swaps of flow/eco.tcl, which closed r22 from -20.5 ps with six swaps and no
 # routing; resizing here for setup moves cells and routes their neighbours again.
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
-set ::env(HOLD_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 8
 remove_fillers
 global_route -start_incremental
 set long_wires [long_wire_repair 288.0 BUFx6f_ASAP7_75t_L]
@@ -171,55 +173,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A net is routed again if its pins changed or one of its cells changed master or place.
-set changed_cells {}
+# Cells that are new or changed, for the log.
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] ||
       [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] \
         [$inst getOrient]]} {
-    dict set changed_cells $name 1
+    incr changed_cells
   }
 }
-# The detailed router gives no access point to an untouched pin beside a new cell and stops when
-# it has to rip such a pin's net up (DRT-1231). The cells that touch a changed cell have their
-# nets routed again as well.
-set bin [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins $bx,$by $inst
-    }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    incr touched
   }
 }
-set near_cells {}
-set reach [ord::microns_to_dbu 1.0]
-foreach name [dict keys $changed_cells] {
-  set box [[$block findInst $name] getBBox]
-  set xlo [expr {[$box xMin] - $reach}]
-  set ylo [expr {[$box yMin] - $reach}]
-  set xhi [expr {[$box xMax] + $reach}]
-  set yhi [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$xlo / $bin}]} {$bx <= $xhi / $bin} {incr bx} {
-    for {set by [expr {$ylo / $bin}]} {$by <= $yhi / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} {
-        continue
-      }
-      foreach neighbour [dict get $bins $bx,$by] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] > $xlo && [$other xMin] < $xhi && [$other yMax] > $ylo &&
-            [$other yMin] < $yhi} {
-          dict set near_cells [$neighbour getName] 1
-        }
-      }
-    }
-  }
-}
+# The incremental global route gives the nets whose pins or cells changed new guides and keeps
+# every other net's guides.
+global_route -end_incremental
 
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
@@ -227,30 +203,33 @@ proc destroy_wire {net} {
   }
 }
 
+# EVERY NET ROUTED AGAIN
+# r27: routing again only the 768 nets whose pins or cells changed, and the nets of the cells
+# beside them, stopped at 460 violations (shorts and end-of-line spacing among new and old
+# wires) that the detailed router left unchanged from its 4th to its 64th iteration. Every
+# signal wire is therefore destroyed, the guides are kept, and the detailed router routes the
+# whole design from them, as the route stage did.
 set rerouted 0
+set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]] ||
-          [dict exists $near_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
   }
-  if {$touched} {
-    destroy_wire $net
-    incr rerouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
+  destroy_wire $net
+  incr rerouted
 }
-utl::info FLW 782 "routed repair: [dict size $changed_cells] cells new or changed,\
-  [dict size $near_cells] cells beside them, $rerouted nets to route again"
-global_route -end_incremental
+if {[llength $unguided]} {
+  utl::error FLW 851 "routed repair: [llength $unguided] nets have no guide, for example\
+    [lrange $unguided 0 4]"
+}
+utl::info FLW 782 "routed repair: $changed_cells cells new or changed, $touched nets with new pins,\
+  $rerouted nets to route again from their guides"
 
 set ::eco_route_arguments {}
 append_env_var ::eco_route_arguments dbProcessNode -db_process_node 1

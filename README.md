@@ -236,7 +236,7 @@ downloaded.
 | `make place-timing` | placed timing per mode at SS |
 | `make cts`, `make clock-tree` | the clock tree and its insertion and skew report per mode |
 | `make route`, `make final`, `make gds`, `make eco` | routing, the final report and GDS, and the ECO stage on the routed database (threshold-voltage swaps) |
-| `make eco-route` | slew, capacitance and hold repair on the routed database with the touched nets routed again (flow variant reroute); a stage of `make eco` and `make signoff` |
+| `make eco-route` | slew, capacitance and hold repair on the routed database, then every net routed again from its kept guides (flow variant reroute); a stage of `make eco` and `make signoff` |
 | `make signoff` | from a clean checkout to GDS and the ECO, then `signoff run` with every group, the project's own checks (scripts/signoff.sh: scan shift, scan_en timing, reset, bench assumptions, switch, routed switch, clock tree, cell mix) and the hand-off views, about 6 hours on 8 threads (r16); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of the ECO database into build/views/: GDS, LEF, netlist, SPEF, plain SDC per mode, Liberty models of func_hi and func_lo at SS and FF (a max and a min model each, calibrated on flat timing), insertion delay, and their read-back, which fails on any port where a model is optimistic (doc/integration.rst) |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
