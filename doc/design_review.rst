@@ -627,13 +627,16 @@ that needs it is planned, not run. The findings are ranked by severity.
        time.
      - medium
      - The interface specification's Scan test section gives scan_en a window: it changes
-       from 1.0 ns to 3.0 ns after a rising edge of clk_test, counted like the ports'
-       budgets. The flow constraints stay as the release built them; the ECO times scan_en in
-       a session of its own (flow/eco_timing.tcl, mode scan_enable): scan shift's constraints
-       with scan_en's case removed and that window as its input delay (eco/scan_enable.sdc),
-       so that setup and hold are checked to every SE pin and every macro enable, and the
-       transitions there too. flow/eco_cones.tcl gives a gate only a leaf net with fewer
-       than 64 loads, the flow's fanout limit, since no repair follows.
+       from 0.0 ns to 3.0 ns after a rising edge of clk_test, as every scan input, counted
+       like the ports' budgets. Since e6311b3 the flow's constraints budget scan_en so
+       against clk_test for hold repair, and scripts/scan_enable_timing.tcl times it on the
+       final database (constraints/scan_enable.sdc), a step of scripts/signoff.sh. Before
+       that, the ECO timed scan_en in a session of its own (flow/eco_timing.tcl, mode
+       scan_enable): scan shift's constraints with scan_en's case removed and a window from
+       1.0 ns as its input delay (eco/scan_enable.sdc), so that setup and hold are checked
+       to every SE pin and every macro enable, and the transitions there too.
+       flow/eco_cones.tcl gives a gate only a leaf net with fewer than 64 loads, the flow's
+       fanout limit, since no repair follows.
      - the scan_enable session of flow/eco_enables.tcl, on the released and the ECO database
      - Changed. The session ran alone on release 1.1's database (r25's ECO database). With
        the window opening at 0 ns, as the other scan inputs' budget, it failed: hold -61.7 ps
@@ -642,7 +645,10 @@ that needs it is planned, not run. The findings are ranked by severity.
        scan_en's worst setup +3,789.9 ps (an SE pin), worst hold +938.3 ps, 0 pins over their
        transition limit; the enable pins of the release do not take scan_en. The 64-load guard
        has not been seen to stop the script. Not run on the ECO database, which has not been
-       built
+       built. On r27's ECO database, the current RTL's layout, scripts/scan_enable_timing.tcl
+       meets the window from 0.0 ns: setup +4,133.5 ps, hold +49.2 ps, 0 pins over their
+       transition limit; with scan_en's minimum input delay at -200 ps it fails hold on
+       r27's routed database by 152.8 ps
    * - 47
      - flow/eco_cones.tcl says that scan_en is taken from the nearest leaf of its buffer tree,
        to keep a load off the port. Its search also offers the port's own net and every net

@@ -329,7 +329,8 @@ BUFx4_ASAP7_75t_R and every output drives 10 fF.
      - 3.0 ns of clk_test
    * - scan_en
      - scan_shift, between shift and capture
-     - changes from 1.0 ns to 3.0 ns after a rising edge of clk_test (Scan test)
+     - changes from 0.0 ns to 3.0 ns after a rising edge of clk_test, as every scan input
+       (Scan test)
 
 Protocols
 =========
@@ -475,12 +476,12 @@ return-buffer register file. With scan_en at 0, in capture and in the functional
 enables act normally. What the macros hold after a pattern is given in the specification,
 Scan.
 
-The tester changes scan_en between shift and capture from 1.0 ns to 3.0 ns after a rising
-edge of clk_test, counted like the ports' budgets from the mean clock arrival at the port
-registers. The change then reaches every scan flop's SE pin and every macro enable before the
-next rising edge, and none of them before the hold time of the edge at which it changed. A
-change closer to the edge may shift or capture a flop, or read or write a bank, in the wrong
-cycle. test_mode stays static through a test.
+The tester changes scan_en between shift and capture from 0.0 ns to 3.0 ns after a rising edge
+of clk_test, the window of every scan input, counted like the ports' budgets from the mean
+clock arrival at the port registers. The change then reaches every scan flop's SE pin and every
+macro enable before the next rising edge, and none of them before the hold time of the edge at
+which it changed. A change closer to the edge may shift or capture a flop, or read or write a
+bank, in the wrong cycle. test_mode stays static through a test.
 
 Test leaves every scanned flop unknown, and the core's active configuration among them, which
 only power-on resets. A functional start after test therefore needs the power-on reset and

@@ -213,7 +213,7 @@ database is not clean, and nothing after it is fit for sign-off. Since 5cd7d61 t
 fails when the router's report lists a violation (FLW-0850; on this run's report it fails with
 460, on the flow's own clean report of 5_route it counts 0). Detailed routing of the repaired
 database from its destroyed wires and kept guides, as the help's ECO notes describe for this
-router, is the next step; it was not tried.
+router, was tried next (below).
 
 ECO on the unclean database
 ---------------------------
@@ -241,3 +241,92 @@ scripts/scan_enable_timing.tcl on the ECO stage's database passes::
 
 With the routed repair's long-wire buffers, the two transitions are gone. The window from 0 ns
 is therefore met wherever r27 was timed, but on no clean database yet.
+
+Routed repair from kept guides
+------------------------------
+
+b906184 changes the routed repair: after the repair and the incremental global route, whose
+guides the database keeps for every net, every signal wire is destroyed and the detailed router
+routes the whole design from the guides. A net without a guide stops the stage (FLW-0851); with
+one net's guides removed from the routed database (a probe session that runs the script's own
+lines) it fails so::
+
+    [ERROR FLW-0851] routed repair: 1 nets have no guide, for example net14878
+
+The hold margin is 8 ps, since every wire changes. The flow variants reroute and eco were
+moved aside, and the stage was started at 08:44 on r27's routed database, in the clone with
+the changed script (the same content as b906184), at 8 threads. Beside it ran r28 (release
+1.1's netlist to the tree at 4 threads) and probe sessions::
+
+    [INFO FLW-0789] routed repair: 7 buffers on long wires
+    [INFO RSZ-0038] Inserted 2 buffers in 6 nets.
+    [INFO RSZ-0046] Found 310 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 208 hold buffers.
+    [INFO FLW-0782] routed repair: 216 cells new or changed, 432 nets with new pins, 93675 nets to route again from their guides
+
+The seven long-wire buffers are the same as in the first start. Detailed routing took 53 min
+43 s (peak 41.9 GB), with violations per pass as in the route stage's own run::
+
+    pass 0  32,436    pass 1  3,156    pass 2  1,914    pass 3  27
+    pass 4  2 (guides tiles)    pass 5  2    pass 6  0 (stubborn tiles)
+
+Wire length is 824,490 um (the route stage: 824,979 um). The stage ended at 09:45 and the final
+report at 09:51.
+
+ECO
+---
+
+flow/eco.tcl (flow variant eco) on that database, with the final report's extraction, 09:51 to
+09:58::
+
+    tns max 0.00
+    worst slack max 5.06
+    worst slack min 4.87
+    [INFO FLW-0747] ECO: 0 swaps for transition, 0 for setup, 0 for hold
+
+Nothing was left for the swaps: routing every net again took setup from -4.22 to +5.06 ps, and
+the hold buffers hold from -14.65 to +4.87 ps. The ECO database is the routed repair's with
+its final report and GDS.
+
+.. image:: r27_final.png
+
+The picture is the ECO database (cells coloured by unit, fill and taps left out, macros grey).
+
+Sign-off
+--------
+
+The clone was moved to b906184 (the same flow files as the stage above) and ``SIGNOFF_ARGS=--record
+bash scripts/signoff.sh`` ran on the ECO database from 10:34, beside a CI replica of b906184
+for its first 27 minutes (CI: 10 of 10 in 1,618 s). The sign-off command (``-j 4``) took 104
+min::
+
+    PASS  slack        66 of 66 items passed
+    PASS  crossings    20 of 20 items passed
+    PASS  drc          3 of 3 items passed   (145 of 725 windows; 103,493 markers in 18 stock rules, not judged)
+    PASS  mutants      2 of 2 items passed   (29 of 30, 19 of 20 control; the two known survivors)
+    figures: ... synth_cells=87366 ... wire_length_um=8.2449e+05 power_mw=142.63 period_ns=0.909
+             setup_slack_ns=0.005064 hold_slack_ns=0.00487 ...
+    SIGNOFF PASS munia_pfe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+lock was not applicable only because the clone had no locked limits beside it; CI compares
+them on every commit. Figures from its report: setup +5.06 ps (func_hi SS,
+u_frame_ctrl.cfg_flip_v to u_luma_rotation.u_write_assembly.segment[5][53]), func_lo +108.5 ps,
+scan_shift +128.3 ps at SS; hold +4.87 ps at FF in every mode (u_luma_rotation.bank_write_word[177]
+into luma bank 3, an SRAM pin, estimate); worst transition 317.7 ps at SS against 320; IR drop
+1.55% VSS and 1.29% VDD; 91,712 placed cells, 58.6% utilisation; power 142.6 mW at TT
+(macros 101.8 mW of it, estimate); coverage 99.55% lines and 99.33% branches. runs/signoff.csv
+holds the recorded figures.
+
+The project's own checks, in the same script after the command, 8 passed and 1 failed::
+
+    PASS scan_shift      118 passed, 0 failed
+    PASS scan_enable     setup +4133.47 ps, hold +49.18 ps, 0 pins over their transition limit
+    PASS reset_xcheck
+    PASS assumptions
+    PASS switch
+    FAIL switch_routed   low phase 438.2 ps at SS, 446.9 ps at FF, against 454.5 ps (0 errors, 65 switches)
+    PASS clock_tree      11 passed: core 349.0 ps (func_hi), 346.5 ps (func_lo), clk_fab 333.3 ps, skew 68.8 / 59.6 / 7.5 ps
+    PASS cell_mix
+
+The routed switch test fails as on every layout before (listed in signoff/pending). The hand-off
+views (``make views``) and the release run were not run on r27.

@@ -264,13 +264,13 @@ parasitics before the tree and no repair after placement.
      - not read
 
    * - `r27 <r27_repairs_layout.rst>`_
-     - e6311b3, clean clone, 8 threads
-     - first layout of the repaired RTL: detailed route clean (core insertion 349.7 ps); routed repair did not converge
-     - +6.28 at placement, -53.63 at global route, -4.22 routed
-     - -0.056 at global route, -0.013 routed
-     - -7.53 at global route, -14.65 routed, +0.12 after the routed repair
+     - e6311b3, clean clone, 8 threads; routed repair and sign-off on b906184
+     - first layout of the repaired RTL; routed repair from kept guides (b906184) and ECO: SIGNOFF PASS (27 groups), core insertion 349.0 ps, clock-tree report 11 of 11, own checks 8 of 9 (routed switch test fails)
+     - +6.28 at placement, -53.63 at global route, -4.22 routed, +5.06 after the routed repair
+     - -0.056 at global route, -0.013 routed, 0 after the routed repair
+     - -7.53 at global route, -14.65 routed, +4.87 after the routed repair
      - 0
-     - 0 routed, 460 after the routed repair
+     - 0 routed; 460 in the first routed repair, 0 in the second
      - 37,028 chip area at synthesis, macros included
 
    * - `r28 <r28_eco_crossings.rst>`_

@@ -9,69 +9,67 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Routed design, run r25](runs/r25_final.png)
+![Routed design, run r27](runs/r27_final.png)
 
-The picture is the ECO database of run r25, release 1.1 (cells coloured by unit, fill
-and taps left out, macros grey).
+The picture is the ECO database of run r27, the current RTL's layout (cells coloured by unit,
+fill and taps left out, macros grey).
 
 ## Status
 
-Release 1.1 (below) is the current release, and every figure in the table below is from its
-build, run r25 (runs/r25_release_build.rst), unless the row says otherwise: `make NUM_CORES=8
-signoff` from a clean clone of c49b307 with an empty build folder, resumed on 416b576 after
-detailed routing. Its sign-off run and its release run gave **SIGNOFF PASS** (29 groups), and
-the clock-tree report passes every line (core insertion 339.8 ps). Three of the project's own
-checks fail on its database and stay in signoff/pending with their figures: the routed switch
-test (low phase 437.5 ps against 454.5), the scan shift simulation's macro-enable check (every
-SRAM and register-file enable changes while the chains shift), and scan_en's timing from 0 ns
-(hold -61.7 ps), for which the interface specification narrows the tester's scan_en window to
-1.0 to 3.0 ns after the clk_test edge.
+The current RTL is signed off on run r27 (runs/r27_repairs_layout.rst): its sign-off run on
+the ECO database gave **SIGNOFF PASS** (27 groups), and every figure in the table below is from
+it unless the row says otherwise. r27 is `make NUM_CORES=8 cts` and the flow's own routing
+targets from a clean clone of e6311b3 with an empty build folder, then the routed repair
+(every net routed again from its kept guides) and the ECO of b906184 on that routed database,
+and `SIGNOFF_ARGS=--record bash scripts/signoff.sh` at b906184. From e6311b3 to b906184 only
+the routed repair's script changed among the flow's inputs. Of the project's own checks 8 of 9
+pass, with the clock-tree report at 11 of 11 (core insertion 349.0 ps) and scan_en timed from
+0 ns; the routed switch test fails (low phase 438.2 ps against 454.5) and stays in
+signoff/pending. r27 is not declared a release: its release run and its hand-off views have not
+been run. Release 1.1 (below) stays the current release.
 
-The RTL on main is no longer release 1.1's. RTL freeze was declared at 4bf175a (synthesis:
-86,737 cells, 11,074.9 um2; macros 26,260.6 um2; core 285.66 x 238.14 um and die 289.98 x
-242.46 um at 54% and 1.2:1). The changes since, each with its reason in the commit:
-12341d6 (STATUS.WALKER_BUSY), 9051a54 (every macro enable held inactive while scan_en is 1,
-which release 1.2's ECO patch carried before), 098209b (repairs of five faults seen at the
-ports: events of one kind cancelling each other in IRQ_STATUS, a line strobe that came with a
-dropping frame start, false late lines, the first APB read after an APB reset, and the pixel
-rate of narrow unrotated windows behind 400 ns reads) and 34c576c (the bench checks that fail
-before those repairs and pass after them). e6311b3 gives scan_en the scan inputs' budget from
-0 ns in the flow's constraints and times it on the final database. Run r27
-(runs/r27_repairs_layout.rst) is this RTL's first layout. It is routed with no violation, but
-its routed repair did not converge, so no database of this RTL has passed or been put to the
-sign-off command; what it reached is in its record and under open items. Release 1.2, the
-macro-enable ECO on release 1.1's database, was never completed; its scripts stay in eco/ and
-flow/eco_*, outside the build, and run at ba3d132.
+RTL freeze was declared at 4bf175a (synthesis: 86,737 cells, 11,074.9 um2; macros 26,260.6
+um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% and 1.2:1). The RTL changes
+since, each with its reason in the commit: 12341d6 (STATUS.WALKER_BUSY), 9051a54 (every macro
+enable held inactive while scan_en is 1, which release 1.2's ECO patch carried before), 098209b
+(repairs of five faults seen at the ports: events of one kind cancelling each other in
+IRQ_STATUS, a line strobe that came with a dropping frame start, false late lines, the first
+APB read after an APB reset, and the pixel rate of narrow unrotated windows behind 400 ns
+reads) and 34c576c (the bench checks that fail before those repairs and pass after them).
+e6311b3 gives scan_en the scan inputs' budget from 0 ns in the flow's constraints and times it
+on the final database. Release 1.2, the macro-enable ECO on release 1.1's database, was never
+completed; its scripts stay in eco/ and flow/eco_*, outside the build, and run at ba3d132.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame; on the current RTL also 2.0 in each of six narrow ROT 0 windows behind 400 ns reads (release 1.1's RTL: down to 1.06) | r25 sign-off run (bench); current RTL: bench group of the CI replica on 9f59593 |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame and in each of six narrow ROT 0 windows behind 400 ns reads (release 1.1's RTL: down to 1.06) | r27 sign-off run (bench) |
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
-| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.1 ps (func_hi, SS, u_luma_rotation.bank_write_word[84] into luma bank 4; an SRAM pin, estimate); func_lo +127.1, scan_shift +188.8 ps at SS | r25 (signoff slack) |
-| hold at SS, TT and FF | 0 ps | worst +1.4 ps at FF in every mode (u_walker.u_chroma.read_select[24] to u_walker.u_luma.u_payload_walk.operand[27]) | r25 (signoff slack) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 339.8 and 340.0 ps, 0.5 ps apart (release 1.0, r16: 362.9 and 362.3 ps) | r25, scripts/clock_tree_report.tcl |
-| clk_fab insertion | at most 350 ps | 317.2 ps | r25, scripts/clock_tree_report.tcl |
-| skew per tree, every sink | at most 80 ps | core 63.4, clk_fab 37.0, clk_apb 19.7 ps | r25, scripts/clock_tree_report.tcl |
-| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 52.3 ps) | r25 (signoff clocks) |
-| power, func_hi workload at TT | no limit | 141.9 mW total, 101.5 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r25 (signoff power) |
+| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +5.1 ps (func_hi, SS, u_frame_ctrl.cfg_flip_v to u_luma_rotation.u_write_assembly.segment[5][53]); func_lo +108.5, scan_shift +128.3 ps at SS | r27 (signoff slack) |
+| hold at SS, TT and FF | 0 ps | worst +4.9 ps at FF in every mode (u_luma_rotation.bank_write_word[177] into luma bank 3; an SRAM pin, estimate) | r27 (signoff slack) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 349.0 and 346.5 ps, 2.5 ps apart (release 1.1, r25: 339.8 and 340.0 ps) | r27, scripts/clock_tree_report.tcl |
+| clk_fab insertion | at most 350 ps | 333.3 ps | r27, scripts/clock_tree_report.tcl |
+| skew per tree, every sink | at most 80 ps | core 68.8, clk_fab 59.6, clk_apb 7.5 ps | r27, scripts/clock_tree_report.tcl |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 26.4 ps) | r27 (signoff clocks) |
+| power, func_hi workload at TT | no limit | 142.6 mW total, 101.8 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r27 (signoff power) |
 | power per mode at TT, Liberty alone | no limit | func_hi frame 91.3 mW, func_lo 55.3 mW, scan_shift 15.3 mW (random fill); macros 48.8, 29.5 and 6.3 mW of them (estimates) | r16, scripts/mode_power.py (runs/r16_mode_power.rst) |
-| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF (no transition over 320 ps) | r25 (signoff electrical) |
-| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r25 (signoff ir) |
-| routing, LVS, parasitics | pass | pass (0 router violations, 833,127 um) | r25 (signoff routing, lvs, parasitics) |
-| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows, and 0 on each of two further draws, seeds 2 and 3; 102,951 to 104,206 markers in 18 rules that stock blocks break too, not judged) | r25 (signoff drc, --seed 2, --seed 3) |
-| clock-domain crossings | every crossing listed | pass | r25 (signoff crossings) |
-| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.02%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r25, scripts/cell_mix.py |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r25 |
-| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 86,559 standard cells and 13 macros synthesized; 90,597 standard cells placed | r25 (signoff size; synthesis report) |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 437.5 ps (SS), 446.8 ps (FF), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r25, r16 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end; the macro-enable check fails (every enable changes in shift, 91 failures); the current RTL holds the enables inactive, and r27's routed database passes all 118 checks | r25, r27, scripts/scan_shift_sim.py (pending: scan_shift) |
-| scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | **missed**: hold -61.7 ps at the SE pin of u_luma_rotation.u_line_reader.column_data[11], 37.5 ps of wire from the scan_en port, with the window from 0.0 ns; from 1.0 ns it passes (setup +3,789.9 ps, hold +938.3 ps), so the interface specification narrows the tester's window to 1.0 to 3.0 ns until a layout meets it | r25 (the session of f8cba4a on release 1.1's database; pending: scan_enable) |
-| no unknown control output after reset | none | pass (181 checks) | r25, scripts/reset_xcheck.py |
-| SLVT share | at most 35% | 6.5% | r25, scripts/cell_mix.py |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r25 sign-off run (coverage, mutants) |
-| equivalence, final against synthesized | proved | proved | r25 (signoff equiv) |
+| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF (worst transition 317.7 ps against 320) | r27 (signoff electrical) |
+| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r27 (signoff ir) |
+| routing, LVS, parasitics | pass | pass (0 router violations, 824,490 um) | r27 (signoff routing, lvs, parasitics) |
+| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows; 103,493 markers in 18 rules that stock blocks break too, not judged); other draws were run only on release 1.1 | r27 (signoff drc) |
+| clock-domain crossings | every crossing listed | pass (20 of 20) | r27 (signoff crossings) |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.14%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r27, scripts/cell_mix.py |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r27 |
+| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 87,366 standard cells and 13 macros synthesized; 91,712 standard cells placed | r27 (signoff size) |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 438.2 ps (SS), 446.9 ps (FF) (r25: 437.5 and 446.8 ps), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r27, r25, r16 (tests/switch, pending: switch_routed) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end, no macro enable changes in shift and no memory changes over a shift (118 of 118; release 1.1: 91 failures) | r27, scripts/scan_shift_sim.py |
+| scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | met: setup +4,133.5 ps, hold +49.2 ps, no transition over the limit (release 1.1 misses hold by 61.7 ps from 0.0 ns, see Release 1.1) | r27, scripts/scan_enable_timing.tcl |
+| no unknown control output after reset | none | pass (181 checks) | r27, scripts/reset_xcheck.py |
+| SLVT share | at most 35% | 5.1% | r27, scripts/cell_mix.py |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r27 sign-off run (coverage, mutants) |
+| equivalence, final against synthesized | proved | proved | r27 (signoff equiv) |
 
-The hand-off views (`make views`) build from r25's ECO database with no failure: the plain SDC
+The hand-off views (`make views`) have not been built from r27. From r25's ECO database (release
+1.1) they build with no failure: the plain SDC
 reads alone and gives the project's slack at SS in every mode, the insertion delay file equals
 the clock-tree report, and the calibrated Liberty models read exactly 1.0 ps less slack than
 flat timing at every functional port, reset and scan pin, in setup and hold at SS and FF
@@ -111,8 +109,11 @@ insertion file come from `make views` on that build.
   left signoff/pending.
 - Views: 0 failures; calibrated models 1.0 ps under flat timing at every port; insertion file
   equal to the clock-tree report.
-- Own checks failing, listed in signoff/pending: the routed switch test (437.5 ps at SS) and
-  the scan shift simulation's macro-enable check.
+- Own checks failing: the routed switch test (437.5 ps at SS, listed in signoff/pending) and
+  the scan shift simulation's macro-enable check (91 failures). scan_en timed from 0.0 ns
+  misses hold by 61.7 ps at the SE pin of u_luma_rotation.u_line_reader.column_data[11], so
+  a tester of release 1.1 changes scan_en only from 1.0 to 3.0 ns after the clk_test edge
+  (setup +3,789.9 ps, hold +938.3 ps there). r27 fixes both (see Status).
 
 Against release 1.0 (r16): core insertion 362.9 to 339.8 ps, clk_fab 337.5 to 317.2 ps, core
 skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 824,782 to
@@ -123,21 +124,23 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The core tree met its limits only from release 1.1 on (339.8 ps); release 1.0 stays at
   362.9 ps. The history of the attempts is in runs/r11_latest_sinks.rst,
   runs/r14_hub_choice.rst, runs/r24_routed_repair.rst and runs/r25_release_build.rst.
-- The routed switch test fails: every clk_disp low phase at the switch output is 437.5 ps at SS
-  and 446.8 ps at FF against 454.5 ps (r25; 437.7 and 446.75 ps in r16, as r07 to r11). The test's source runs at exactly
-  454.5 ps a phase, so it passes only with a mux whose rise and fall delays are equal at every
-  corner. The OR3 gives 15.0 of the 17.0 ps at SS. Three attempts and a fourth, built into r16's
-  netlist and parasitics and run through the same bench, all miss: NOR3x1 RVT with INVx2 by
-  0.11 ps at SS and 0.54 ps at FF, the all-SLVT NOR3 and NAND3 chains by 1.1 to 2.5 ps, and each
-  adds 7.8 to 17.0 ps of core insertion (runs/switch_duty.rst). No cell is changed. The flops'
-  pulse-width checks pass in sign-off (366.7 ps at SS in func_hi).
-- Setup passes by 3.1 ps at SS in func_hi (at an SRAM pin, whose timing view is typical only)
-  and hold by 1.4 ps at FF, so small changes of the tree move them.
-- The routed repair (`make eco-route`, a stage of `make eco` since c49b307) routes the
-  touched nets again with the whole die's detailed routing passes: 1 h 24 min at 4 threads and
-  39.6 GB in r24 for 224 nets, about as much memory as the flow's own detailed routing, so it
-  cannot run beside that. Setup and hold after it are repaired by threshold-voltage swaps only
-  (flow/eco.tcl).
+- The routed switch test fails: every clk_disp low phase at the switch output is 438.2 ps at SS
+  and 446.9 ps at FF against 454.5 ps (r27; r25: 437.5 and 446.8 ps; r16: 437.7 and 446.75 ps).
+  The test's source runs at exactly 454.5 ps a phase, so it passes only with a mux whose rise
+  and fall delays are equal at every corner. The OR3 gives 15.0 of the 17.0 ps at SS. Three
+  attempts and a fourth, built into r16's netlist and parasitics and run through the same bench,
+  all miss: NOR3x1 RVT with INVx2 by 0.11 ps at SS and 0.54 ps at FF, the all-SLVT NOR3 and
+  NAND3 chains by 1.1 to 2.5 ps, and each adds 7.8 to 17.0 ps of core insertion
+  (runs/switch_duty.rst). No cell is changed. The flops' pulse-width checks pass in sign-off
+  (366.7 ps at SS in func_hi).
+- Setup passes by 5.1 ps at SS in func_hi and hold by 4.9 ps at FF (at an SRAM pin, whose
+  timing view is typical only), and the core tree's insertion by 1.0 ps (349.0 ps), so small
+  changes of the tree or the routing move them (r27).
+- The routed repair (`make eco-route`, a stage of `make eco`) routes every net again from
+  its kept guides since b906184: 54 min and 41.9 GB at 8 threads in r27, about as much
+  memory as the flow's own detailed routing, so it cannot run beside that. Routing only the
+  touched nets stuck at 460 violations in r27's first start. Setup and hold after it are
+  repaired by threshold-voltage swaps only (flow/eco.tcl), which r27 did not need.
 - The two surviving mutants are proved equivalent under conditions at the return buffer's
   ports (63 words held a plane, 36 chroma words held and reserved, the clear order, resets of
   both sides together), which scripts/bench_assumptions.sh checks in every bench run. The
@@ -152,34 +155,17 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   flat timing, in setup and hold at SS and FF (0 failures; the raw models fail 3,682 port
   checks), and the insertion file equals the clock-tree report (runs/model_calibration.rst).
   Release 1.1 carries these models, with the same read-back on r25.
-- Sign-off's 141.9 mW (r25) counts the macros twice: the kit's macro views charge 48.5 mW at their
-  clock pins, and the macro table of the sign-off limits adds the specification's 53 mW, which is
-  the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the 53 mW out.
-  Their activity comes from a zero-delay netlist simulation, so glitch power is left out, and
-  only TT and one seed were run.
-- The current RTL has no signed-off layout, and release 1.1 stays the release. Run r27
-  (runs/r27_repairs_layout.rst, from e6311b3) placed it (func_hi +6.28 ps), routed it globally
-  with no overflow (hub choice: core floor 341.4 ps) and in detail with 0 violations in 58
-  minutes (824,979 um). On the routed database the sign-off command's slack group reads setup
-  -4.2 ps (6 endpoints, func_hi SS) and hold -9.5 ps (FF, 1 endpoint in the functional modes, 23
-  in scan_shift), 62 of 66 items passing; the clock-tree report passes 11 of 11 (core 349.7 ps)
-  and the scan shift simulation 118 of 118. Its routed repair (768 nets routed again) first
-  stopped at a pin without an access point, which 94f6bbd now routes again, and on its second
-  start the router stuck at 460 violations, which 5cd7d61 now makes a failure of the stage. The
-  routed repair, the ECO, the sign-off run and the project's own checks on a clean database are
-  still to come.
-- scan_en with its window from 0.0 ns misses hold on release 1.1 (-61.7 ps, signoff/pending),
-  hence the tester's 1.0 ns rule in the interface specification. The current flow's constraints
-  budget scan_en from 0.0 ns so that hold repair sees it, and scripts/scan_enable_timing.tcl
-  times it on the final database. On r27 it meets the window: on the routed database (hold
-  +47.2 ps, but two long-wire transitions over the limit fail the check) and on the ECO stage's
-  database (hold +49.2 ps, setup +4,164.2 ps, no transition over the limit: pass), which keeps
-  the routed repair's 460 routing violations. With scan_en's minimum input delay at -200 ps
-  (a bad input) it fails hold by 152.8 ps. The 1.0 ns rule stays until a clean database meets
-  0 ns.
+- Sign-off's 142.6 mW (r27) counts the macros twice: the kit's macro views charge their clock
+  pins (48.5 mW in r25), and the macro table of the sign-off limits adds the specification's 53
+  mW, which is the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the
+  53 mW out. Their activity comes from a zero-delay netlist simulation, so glitch power is left
+  out, and only TT and one seed were run.
+- r27 is signed off but not released: its release run (`--release`), drc on further draws and
+  the hand-off views (`make views`) have not been run on it, so release 1.1 stays the release
+  and its views are the ones handed off.
 - The crossing entry for Gray pointers names only the binary bits that synthesis shares with
   the top Gray bits. In signoff/munia_pfe.toml that is each descriptor queue's write_pointer[4]
-  (r27's synthesis), and the crossing check passes 20 of 20 on r27's tree database. The
+  (r27's synthesis), and the crossing check passes 20 of 20 in r27's sign-off run. The
   release 1.2 configuration (signoff/munia_pfe_eco.toml) names the bits that release 1.1's
   synthesis shares: read_pointer[4] of both queues and bit 6 of the chroma plane's return-buffer
   write pointer. Its crossing check passes 19 of 19 on release 1.1's netlist, rebuilt to the
@@ -200,9 +186,8 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on a clean clone of 9753735 with an empty HOME in 21.7 minutes, beside a
-  sign-off timing probe, and on 9f59593 in 25.3 minutes beside r27's detailed routing, against
-  an aim of 20 minutes. Later commits change only documents and records, which CI does not read.
+- CI passed 10 of 10 on a clean clone of b906184 with an empty HOME in 27.0 minutes, beside
+  r27's sign-off run, against an aim of 20 minutes (21.7 minutes alone on 9753735).
 
 ## Layout of the repository
 
