@@ -352,7 +352,8 @@ AXI read master
   Only the fab reset withdraws it.
 * m_axi_rready is 1 whenever the fab domain is out of reset, so the block never stalls the
   read channel. The number of reads outstanding is bounded by the block's own reservations
-  (64 beats and 18 tiles per plane).
+  (64 beats and 18 tiles per plane). A core reset frees these reservations at once, so the
+  requests made before the stop reaches the walker (below) can exceed them.
 * A beat with nonzero rresp is used as it is and raises AXI_ERROR.
 * When a frame is abandoned (core reset, resynchronization, frame end), the stop reaches the
   walker through its fetch_run synchronizer within two core cycles and three clk_fab cycles.
