@@ -359,7 +359,9 @@ AXI read master
   walker through its fetch_run synchronizer within two core cycles and three clk_fab cycles.
   The requests made by then still go out: the one presented and at most one held behind it,
   which is presented when the first is taken, however long m_axi_arready keeps it waiting.
-  Their data, and all other read data still owed, are accepted and discarded.
+  Their data, and all other read data still owed, are accepted and discarded, except that
+  the walker still reads the headers that return before the stop reaches it, so a reserved
+  one can raise BAD_HEADER.
   STATUS.WALKER_BUSY reads 1 until no read is outstanding.
 
 Pixel stream
