@@ -1177,14 +1177,19 @@ checks every output pair against the model's expected stream. It has these eleve
    * - test=resets
      - each reset alone in mid-traffic, an access in the first cycle after each reset ends
        (a read whose setup phase comes before the APB reset synchronizer releases must answer
-       as the register map says), mode and active configuration kept
+       as the register map says), mode and active configuration kept. A read of a mapped
+       register whose setup phase comes just before a power-on reset waits through it and must
+       complete with apb_pslverr 0.
    * - test=resync
      - px_frame_start mid-frame and in BLANK, with reads outstanding, followed by checked
        frames. Two abandoned frames with reads outstanding (a mid-frame px_frame_start and a
        core reset), after which STATUS.WALKER_BUSY must fall within 200 ns of the last owed
        read and no read may follow. Pairs of px_frame_start 2 or 3 cycles apart in BLANK must
        set RESYNC and count twice, and a px_line_start that comes with a dropping
-       px_frame_start must send no pair
+       px_frame_start must send no pair. Sixteen frames are dropped while both decoders run,
+       one in each of 16 consecutive cycles, so that the drops meet every sample position of a
+       tile. Each frame after a drop is checked against the model up to its own drop, and the
+       last one whole.
    * - test=windows
      - window rules and BAD_WINDOW, the longest lines (2,160 pixels at ROT 90, 2,048 at
        ROT 0) over three strips each, so that both bank halves fill and the third strip

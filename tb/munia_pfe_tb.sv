@@ -2091,7 +2091,7 @@ module munia_pfe_tb;
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after core and APB resets together");
     together_reset(1'b0, 1'b1, 1'b1);
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after fab and APB resets together");
-    together_reset(1'b1, 1'b1, 1'b1);
+    power_on_reset_across_read(REG_MODE);
     mode_hi = 1'b0;
     wait_matched("power-on reset");
     read_expect(REG_MODE, 32'hFFFF_FFFF, 32'h200, "MODE after power-on reset");
@@ -2153,6 +2153,46 @@ module munia_pfe_tb;
     #200;
   endtask
 
+  // A read whose setup phase comes just before a power-on reset waits in its access phase until
+  // apb_pready rises again, and must then answer as any read of a mapped address does. The
+  // core reset goes first, as in together_reset, so that the core clock runs in it before
+  // the power-on reset stops that clock.
+  task automatic power_on_reset_across_read(logic [11:0] address);
+    logic [31:0] data;
+    logic        error_response;
+
+    apb.sync();
+    apb.allow_wait = 1'b1;
+    fork
+      apb.transfer_now(1'b0, address, 32'd0, data, error_response);
+      begin
+        core_reset_assert = 1'b1;
+        wait (!rst_core_n);
+        @(posedge clk_fab);
+        #0.2;
+        rst_fab_n = 1'b0;
+        @(posedge clk_apb);
+        #2;
+        rst_apb_n = 1'b0;
+        #60;
+        apb.sync();
+        rst_apb_n = 1'b1;
+        @(posedge clk_fab);
+        #0.2;
+        rst_fab_n = 1'b1;
+        core_reset_release = 1'b1;
+        wait (rst_core_n);
+      end
+    join
+    apb.allow_wait = 1'b0;
+    if (apb.last_waits == 0)
+      fail($sformatf("read of 0x%03h completed before the power-on reset", address));
+    if (error_response !== 1'b0)
+      fail($sformatf("read of mapped 0x%03h held through a power-on reset: pslverr %0d, expected 0", address,
+                     error_response));
+    #200;
+  endtask
+
   // TEST: RESYNC
   task automatic test_resync();
     int frames_before;
@@ -2210,6 +2250,7 @@ module munia_pfe_tb;
     switch_mode(1'b1);
     drop_with_line_strobe();
     frame_starts_in_blank();
+    drops_while_decoding();
   endtask
 
   // Lines are strobed well apart, so none is owed, and px_frame_start comes with the strobe of
@@ -2281,6 +2322,48 @@ module munia_pfe_tb;
                        attempt % 2 == 0 ? 2 : 3));
       clear_irq(IRQ_RESYNC);
     end
+  endtask
+
+  // A drop must not leave a decoded sample behind for the next frame. The decoders wait on a
+  // full rotation buffer for most of a frame and hold only the first sample of a tile there, so
+  // the drops come while they run. In the bench surface's 4 x 4 window at ROT 0 with lines
+  // strobed well apart, the reader frees strip 0 during line 6 and both decoders then run for
+  // about 60 cycles. One drop in each of 16 consecutive cycles, about 30 cycles after line 6's
+  // strobe and before line 7's, meets every cycle of a tile (16 in both planes). Each next
+  // frame is checked up to its own drop, and the last one whole.
+  task automatic drops_while_decoding();
+    logic [31:0] resyncs_before;
+    logic [31:0] resyncs_after;
+    int          partial_before;
+
+    expect_window(1, 1, 4, 4);
+    program_window(1, 1, 4, 4);
+    commit(1'b1);
+    apb.read(REG_RESYNCS, resyncs_before);
+    partial_before = frames_partial;
+    allow_partial = 1'b1;
+    timing_blank = 3 * pairs_per_line;
+    for (int offset = 0; offset < 16; offset++) begin
+      wait_armed();
+      start_frame();
+      wait (timing_line == 7);
+      wait_mixer_cycles(28 + offset);
+      timing_abort = 1'b1;
+      strobe_pattern = 4'b0001;
+      wait (strobe_pattern == 4'd0);
+      wait_mixer_cycles(4);
+      if (!frame_open || pair_index != 7 * pairs_per_line)
+        fail($sformatf("drop while decoding after %0d pairs, expected it between lines 6 and 7", pair_index));
+    end
+    timing_blank = 0;
+    run_frame("frame after drops while decoding");
+    allow_partial = 1'b0;
+    if (frames_partial != partial_before + 16)
+      fail($sformatf("%0d frames cut by drops while decoding, expected 16", frames_partial - partial_before));
+    apb.read(REG_RESYNCS, resyncs_after);
+    if (resyncs_after[15:0] != resyncs_before[15:0] + 16'd16)
+      fail($sformatf("RESYNCS went from %0d to %0d for 16 drops while decoding", resyncs_before[15:0],
+                     resyncs_after[15:0]));
   endtask
 
   // A frame abandoned with reads outstanding and ENABLE cleared, so that no prefetch follows.

@@ -16,6 +16,7 @@ module pfe_apb_master (
 
   int   errors = 0;
   int   transfers = 0;
+  int   last_waits = 0;                            // wait states of the last transfer
   logic allow_wait = 1'b0;                         // wait states expected after a reset
   logic reset_seen = 1'b1;
   logic monitor_on = 1'b0;
@@ -68,6 +69,7 @@ module pfe_apb_master (
       report($sformatf("%0d wait states on the access to 0x%03h", waits, address));
     read_data = prdata;
     error_response = pslverr;
+    last_waits = waits;
     transfers++;
     #1;
     psel = 1'b0;

@@ -26,7 +26,10 @@ the routed repair's script changed among the flow's inputs. Of the project's own
 pass, with the clock-tree report at 11 of 11 (core insertion 349.0 ps) and scan_en timed from
 0 ns; the routed switch test fails (low phase 438.2 ps against 454.5) and stays in
 signoff/pending. r27 is not declared a release: its release run and its hand-off views have not
-been run. Release 1.1 (below) stays the current release.
+been run. Release 1.1 (below) stays the current release. Since r27 the bench has gained two checks
+(test=resets and test=resync, see Open items) with no change to the RTL or the flow's inputs,
+and its function groups (`signoff run --only lock,design,bench,coverage,mutants`, run in CI)
+give the same coverage and mutant figures as r27's run.
 
 RTL freeze was declared at 4bf175a (synthesis: 86,737 cells, 11,074.9 um2; macros 26,260.6
 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% and 1.2:1). The RTL changes
@@ -180,6 +183,23 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - Until 34c576c the bench's run selection did not work under Icarus 13 (a case statement on a
   string), so every `+test=` run there was the workload run. Sign-off's bench group, which
   builds with Verilator, ran every run as named.
+- A read that waits in its access phase through a power-on reset returns read data 0 and
+  apb_pslverr 0 whatever its address, since power-on clears both registers of the answer (seen
+  in simulation: MODE, 0x301 in the setup cycle, read as 0, and the unmapped 0x044 answered with
+  apb_pslverr 0). The interface specification (APB) says that a read returns the register as it
+  was in its setup cycle and that an unmapped address answers with apb_pslverr 1. The bench
+  checks only apb_pslverr 0 for a mapped register there, and fails if the read does not wait.
+- The bench's power-on resets assert rst_core_n first. With rst_core_n last, the power-on reset
+  stops the core clock before px_data is cleared, so the bench's own monitor, which wants
+  px_data 0 in core reset where the port table leaves it undefined, reports it. That order is
+  not in the bench.
+- A decoded sample left in a decoder when a frame ends early enters the next frame only when it
+  is the last sample of a tile, because the write assembly places the others by index and the
+  next frame overwrites them. A decoder stalled on a full rotation buffer holds a tile's first
+  sample, so test=resync drops 16 frames while both decoders run, one in each of 16 consecutive
+  cycles from 28 mixer cycles after line 6. Those cycles were found with probes inside the
+  design in simulation, and the ports do not show them. A frame ended by a fab reset while a
+  decoder runs is not in the bench.
 - The late-line check of the stall run uses a held read and px_ready held low around the change
   of strip. Random px_ready with reads answered at once or after 600 ns showed no false count
   in 240 frames on the RTL before the repair, so that stimulus is not in the bench.
