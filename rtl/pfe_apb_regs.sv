@@ -262,14 +262,16 @@ module pfe_apb_regs (
   end
 
   // Read data and error are registered in the setup phase, so the access
-  // phase drives flop outputs with no wait state. A setup phase while the
-  // APB reset synchronizer still holds is loaded too, because its access
-  // waits for pready and then completes with these flops.
+  // phase drives flop outputs with no wait state. A setup phase while a
+  // reset synchronizer still holds is loaded too, because its access waits
+  // for pready and then completes with these flops. The power-on reset
+  // clears them only while psel is 0, so it never replaces the answer of an
+  // access that waits in its access phase.
   always_ff @(posedge clk) begin
     if (setup_phase) begin
       read_data_q   <= read_value;
       slave_error_q <= ~mapped;
-    end else if (!por_rst_n) begin
+    end else if (!por_rst_n && !psel) begin
       read_data_q   <= 32'd0;
       slave_error_q <= 1'b0;
     end
