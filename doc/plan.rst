@@ -1177,9 +1177,15 @@ checks every output pair against the model's expected stream. It has these eleve
    * - test=resets
      - each reset alone in mid-traffic, an access in the first cycle after each reset ends
        (a read whose setup phase comes before the APB reset synchronizer releases must answer
-       as the register map says), mode and active configuration kept. A read of a mapped
-       register whose setup phase comes just before a power-on reset waits through it and must
-       complete with apb_pslverr 0.
+       as the register map says), mode and active configuration kept. Seven power-on resets
+       meet a read. rst_core_n falls 0.2 ns ahead of the other two pins, across one rising
+       edge of the core clock, so that px_data is cleared before that clock stops. The pins
+       rise in different orders within 8 ns of each other. Four reads are set up just before
+       the pins fall and wait through 40 to 100 ns of reset. Three are set up while the pins
+       are low, and the pins rise 0 to 30 ns after the setup cycle begins. Each read must
+       wait, complete at the third clk_apb edge after rst_apb_n rises, and return the answer
+       of its setup cycle (MODE 0x301 in func_hi, IRQ_ENABLE 0x5B or its reset value 0, and
+       data 0 with apb_pslverr 1 for the unmapped 0x062, 0x3FC, 0x044 and 0x100).
    * - test=resync
      - px_frame_start mid-frame and in BLANK, with reads outstanding, followed by checked
        frames. Two abandoned frames with reads outstanding (a mid-frame px_frame_start and a

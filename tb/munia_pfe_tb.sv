@@ -2091,9 +2091,17 @@ module munia_pfe_tb;
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after core and APB resets together");
     together_reset(1'b0, 1'b1, 1'b1);
     read_expect(REG_MODE, 32'h301, 32'h301, "MODE after fab and APB resets together");
-    power_on_reset_across_read(REG_MODE);
-    mode_hi = 1'b0;
-    wait_matched("power-on reset");
+
+    // power-on resets under reads
+    power_on_read(REG_MODE, 32'h301, 1'b0, 1'b0, 44.0, 0.0, 2.0, 5.0);
+    apb.write(REG_IRQ_ENABLE, 32'h5B);
+    power_on_read(REG_IRQ_ENABLE, 32'h5B, 1'b0, 1'b0, 93.0, 5.0, 2.0, 0.0);
+    power_on_read(12'h062, 32'd0, 1'b1, 1'b0, 70.0, 3.0, 0.0, 5.0);
+    power_on_read(12'h3FC, 32'd0, 1'b1, 1'b0, 55.0, 0.0, 0.0, 0.0);
+    power_on_read(12'h044, 32'd0, 1'b1, 1'b1, 0.5, 2.0, 4.0, 0.0);
+    power_on_read(12'h100, 32'd0, 1'b1, 1'b1, 20.5, 0.0, 4.0, 5.0);
+    apb.write(REG_IRQ_ENABLE, 32'h5B);
+    power_on_read(REG_IRQ_ENABLE, 32'd0, 1'b0, 1'b1, 10.5, 4.0, 0.0, 2.0);
     read_expect(REG_MODE, 32'hFFFF_FFFF, 32'h200, "MODE after power-on reset");
     read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after power-on reset");
     program_case();
@@ -2153,44 +2161,100 @@ module munia_pfe_tb;
     #200;
   endtask
 
-  // A read whose setup phase comes just before a power-on reset waits in its access phase until
-  // apb_pready rises again, and must then answer as any read of a mapped address does. The
-  // core reset goes first, as in together_reset, so that the core clock runs in it before
-  // the power-on reset stops that clock.
-  task automatic power_on_reset_across_read(logic [11:0] address);
+  // POWER-ON RESET UNDER A READ
+  // The read is set up either just before the three pins fall or while they are low. It waits
+  // in its access phase and must then answer as the register was in its setup cycle. For a
+  // held read release_ns counts from the start of its access phase, in which the pins fall,
+  // and for one set up in reset from the start of its setup phase. Each pin then rises its
+  // own offset later.
+  task automatic power_on_read(logic [11:0] address, logic [31:0] value, logic error_expected, logic set_up_in_reset,
+                               real release_ns, real core_ns, real fab_ns, real apb_ns);
     logic [31:0] data;
     logic        error_response;
+    realtime     apb_release;
+    realtime     completed;
+    string       what;
 
+    what = set_up_in_reset ? "set up in" : "held through";
     apb.sync();
+    if (set_up_in_reset) begin
+      #1.5;
+      power_on_assert();
+      repeat (3)
+        apb.sync();
+    end
     apb.allow_wait = 1'b1;
     fork
-      apb.transfer_now(1'b0, address, 32'd0, data, error_response);
       begin
-        core_reset_assert = 1'b1;
-        wait (!rst_core_n);
-        @(posedge clk_fab);
-        #0.2;
-        rst_fab_n = 1'b0;
-        @(posedge clk_apb);
-        #2;
-        rst_apb_n = 1'b0;
-        #60;
-        apb.sync();
-        rst_apb_n = 1'b1;
-        @(posedge clk_fab);
-        #0.2;
-        rst_fab_n = 1'b1;
-        core_reset_release = 1'b1;
-        wait (rst_core_n);
+        apb.transfer_now(1'b0, address, 32'd0, data, error_response);
+        completed = $realtime - 1.0;
+      end
+      begin
+        if (set_up_in_reset) begin
+          #(release_ns);
+        end else begin
+          @(posedge clk_apb);
+          #1.5;
+          fork
+            power_on_assert();
+            #(release_ns);
+          join
+        end
+        fork
+          begin
+            #(core_ns);
+            core_reset_release = 1'b1;
+            wait (rst_core_n);
+          end
+          begin
+            #(fab_ns);
+            @(posedge clk_fab);
+            #0.2;
+            rst_fab_n = 1'b1;
+          end
+          begin
+            #(apb_ns);
+            rst_apb_n = 1'b1;
+            apb_release = $realtime;
+          end
+        join
       end
     join
     apb.allow_wait = 1'b0;
+
+    // wait and answer
     if (apb.last_waits == 0)
-      fail($sformatf("read of 0x%03h completed before the power-on reset", address));
-    if (error_response !== 1'b0)
-      fail($sformatf("read of mapped 0x%03h held through a power-on reset: pslverr %0d, expected 0", address,
-                     error_response));
-    #200;
+      fail($sformatf("read of 0x%03h %s a power-on reset did not wait", address, what));
+    if (data !== value || error_response !== error_expected)
+      fail($sformatf("read of 0x%03h %s a power-on reset: 0x%08h pslverr %0d, expected 0x%08h pslverr %0d", address,
+                     what, data, error_response, value, error_expected));
+    if (completed - apb_release <= 20.0 || completed - apb_release > 30.0)
+      fail($sformatf("read of 0x%03h %s a power-on reset completed %0.1f ns after rst_apb_n rose, expected the third clk_apb edge",
+                     address, what, completed - apb_release));
+
+    mode_hi = 1'b0;
+    wait_matched("power-on reset");
+  endtask
+
+  // rst_core_n falls 0.1 ns before a rising edge of the core clock and the other two pins
+  // 0.1 ns after it. That one edge clears px_data, which the power-on reset would otherwise
+  // freeze by stopping the core clock.
+  task automatic power_on_assert();
+    logic on_disp;
+
+    on_disp = px_clk_src;
+    if (on_disp)
+      @(posedge clk_disp);
+    else
+      @(posedge clk_lp);
+    #((on_disp ? 0.909 : 1.818) - 0.1);
+    rst_core_n = 1'b0;
+    #0.2;
+    rst_fab_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #0.1;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready still 1 after a power-on reset asserted");
   endtask
 
   // TEST: RESYNC

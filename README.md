@@ -183,16 +183,18 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - Until 34c576c the bench's run selection did not work under Icarus 13 (a case statement on a
   string), so every `+test=` run there was the workload run. Sign-off's bench group, which
   builds with Verilator, ran every run as named.
-- A read that waits in its access phase through a power-on reset returns read data 0 and
-  apb_pslverr 0 whatever its address, since power-on clears both registers of the answer (seen
-  in simulation: MODE, 0x301 in the setup cycle, read as 0, and the unmapped 0x044 answered with
-  apb_pslverr 0). The interface specification (APB) says that a read returns the register as it
-  was in its setup cycle and that an unmapped address answers with apb_pslverr 1. The bench
-  checks only apb_pslverr 0 for a mapped register there, and fails if the read does not wait.
-- The bench's power-on resets assert rst_core_n first. With rst_core_n last, the power-on reset
-  stops the core clock before px_data is cleared, so the bench's own monitor, which wants
-  px_data 0 in core reset where the port table leaves it undefined, reports it. That order is
-  not in the bench.
+- apb_pslverr outside an access phase is not checked by the bench, and the interface
+  specification's port table does not say whether it is free there (apb_prdata's row does).
+  A power-on clear that sets the error flop to 1 therefore passes every bench run, because
+  the flop is loaded again in the setup phase of every access.
+- Of the reads that test=resets sets up while the power-on reset is asserted, the mapped one
+  (IRQ_ENABLE) reads its reset value 0, which a cleared answer also gives, so there only the
+  unmapped reads (0x044, 0x100) tell a held answer from a cleared one.
+- The bench's power-on resets assert rst_core_n first, by 0.2 ns across one rising edge of the
+  core clock. With the three pins falling together, or with rst_core_n last, the power-on
+  reset stops the core clock before px_data is cleared, so the bench's own monitor, which
+  wants px_data 0 in core reset where the port table leaves it undefined, reports it. That
+  order is not in the bench.
 - A decoded sample left in a decoder when a frame ends early enters the next frame only when it
   is the last sample of a tile, because the write assembly places the others by index and the
   next frame overwrites them. A decoder stalled on a full rotation buffer holds a tile's first
