@@ -283,6 +283,16 @@ parasitics before the tree and no repair after placement.
      - not routed
      - not read
 
+   * - `r29 <r29_apb_repair_layout.rst>`_
+     - 0090f86, clean clone, 8 threads; sign-off at bd88a81
+     - layout of the power-on read repair: routed repair and ECO (12 swaps for setup); SIGNOFF PASS (28 groups), core insertion 345.1 ps, clock-tree report 11 of 11, own checks 8 of 9 (routed switch test fails)
+     - -28.70 at global route, -24.56 routed, -22.27 after the routed repair, +3.92 after the ECO
+     - -0.162 at global route, -0.200 routed, 0 after the ECO
+     - -2.42 at global route, -11.42 routed, +3.41 after the routed repair
+     - 0
+     - 0 routed, 0 in the routed repair
+     - 37,064 chip area at synthesis, macros included
+
 Analyses without a flow run: `the clock switch's duty distortion <switch_duty.rst>`_ (r09's
 routed database and candidate cell chains, and four fix attempts built into r16's netlist and
 parasitics and run through the switch bench), `power in func_lo and scan_shift <r16_mode_power.rst>`_ (r16's ECO database, activity from a

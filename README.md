@@ -9,27 +9,25 @@ chosen by a glitch-free switch inside the block. The block is one flat level, `m
 ASAP7 with 13 SRAM macros, built with OpenROAD-flow-scripts and the project's own floorplan, grid,
 scan and clock scripts.
 
-![Routed design, run r27](runs/r27_final.png)
+![Routed design, run r29](runs/r29_final.png)
 
-The picture is the ECO database of run r27, the current RTL's layout (cells coloured by unit,
+The picture is the ECO database of run r29, the current RTL's layout (cells coloured by unit,
 fill and taps left out, macros grey).
 
 ## Status
 
-The current RTL is signed off on run r27 (runs/r27_repairs_layout.rst): its sign-off run on
-the ECO database gave **SIGNOFF PASS** (27 groups), and every figure in the table below is from
-it unless the row says otherwise. r27 is `make NUM_CORES=8 cts` and the flow's own routing
-targets from a clean clone of e6311b3 with an empty build folder, then the routed repair
-(every net routed again from its kept guides) and the ECO of b906184 on that routed database,
-and `SIGNOFF_ARGS=--record bash scripts/signoff.sh` at b906184. From e6311b3 to b906184 only
-the routed repair's script changed among the flow's inputs. Of the project's own checks 8 of 9
-pass, with the clock-tree report at 11 of 11 (core insertion 349.0 ps) and scan_en timed from
-0 ns; the routed switch test fails (low phase 438.2 ps against 454.5) and stays in
-signoff/pending. r27 is not declared a release: its release run and its hand-off views have not
-been run. Release 1.1 (below) stays the current release. Since r27 the bench has gained two checks
-(test=resets and test=resync, see Open items) with no change to the RTL or the flow's inputs,
-and its function groups (`signoff run --only lock,design,bench,coverage,mutants`, run in CI)
-give the same coverage and mutant figures as r27's run.
+The current RTL is signed off on run r29 (runs/r29_apb_repair_layout.rst): its sign-off run on
+the ECO database gave **SIGNOFF PASS** (28 groups), and every figure in the table below is from
+it unless the row says otherwise. r29 is `make NUM_CORES=8 eco` from a clean clone of 0090f86
+with an empty build folder (the flow to the routed database, the routed repair with every net
+routed again from its kept guides, and the ECO's threshold-voltage swaps, 12 of them for
+setup), then `signoff run signoff/munia_pfe.toml -j 6 --record` and the project's own checks
+of scripts/signoff.sh, run beside it, at bd88a81 on that build folder. From 0090f86 to
+bd88a81 only the bench and the documents changed. Of the project's own checks 8 of 9 pass,
+with the clock-tree report at 11 of 11 (core insertion 345.1 ps) and scan_en timed from 0 ns;
+the routed switch test fails (low phase 438.2 ps against 454.5) and stays in signoff/pending.
+r29 is not declared a release: its release run, drc on further draws and its hand-off views
+have not been run. Release 1.1 (below) stays the current release.
 
 RTL freeze was declared at 4bf175a (synthesis: 86,737 cells, 11,074.9 um2; macros 26,260.6
 um2; core 285.66 x 238.14 um and die 289.98 x 242.46 um at 54% and 1.2:1). The RTL changes
@@ -38,40 +36,42 @@ enable held inactive while scan_en is 1, which release 1.2's ECO patch carried b
 (repairs of five faults seen at the ports: events of one kind cancelling each other in
 IRQ_STATUS, a line strobe that came with a dropping frame start, false late lines, the first
 APB read after an APB reset, and the pixel rate of narrow unrotated windows behind 400 ns
-reads) and 34c576c (the bench checks that fail before those repairs and pass after them).
+reads), 34c576c (the bench checks that fail before those repairs and pass after them) and
+0090f86 (the power-on reset no longer clears the registered answer of an APB read that waits in
+its access phase, or that was set up while the power-on reset held).
 e6311b3 gives scan_en the scan inputs' budget from 0 ns in the flow's constraints and times it
 on the final database. Release 1.2, the macro-enable ECO on release 1.1's database, was never
 completed; its scripts stay in eco/ and flow/eco_*, outside the build, and run at ba3d132.
 
 | target (the specification's) | limit | measured | run, check |
 |---|---|---|---|
-| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame and in each of six narrow ROT 0 windows behind 400 ns reads (release 1.1's RTL: down to 1.06) | r27 sign-off run (bench) |
+| throughput, func_hi, 90 degrees, mixed tiles | 2 pixels per core cycle | 2.0, and 2.0 for the ROT 0 frame and in each of six narrow ROT 0 windows behind 400 ns reads (release 1.1's RTL: down to 1.06) | r29 sign-off run (bench) |
 | line-start strobe to first valid pixel | at most 8 core cycles | 2 | same |
-| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +5.1 ps (func_hi, SS, u_frame_ctrl.cfg_flip_v to u_luma_rotation.u_write_assembly.segment[5][53]); func_lo +108.5, scan_shift +128.3 ps at SS | r27 (signoff slack) |
-| hold at SS, TT and FF | 0 ps | worst +4.9 ps at FF in every mode (u_luma_rotation.bank_write_word[177] into luma bank 3; an SRAM pin, estimate) | r27 (signoff slack) |
-| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 349.0 and 346.5 ps, 2.5 ps apart (release 1.1, r25: 339.8 and 340.0 ps) | r27, scripts/clock_tree_report.tcl |
-| clk_fab insertion | at most 350 ps | 333.3 ps | r27, scripts/clock_tree_report.tcl |
-| skew per tree, every sink | at most 80 ps | core 68.8, clk_fab 59.6, clk_apb 7.5 ps | r27, scripts/clock_tree_report.tcl |
-| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 26.4 ps) | r27 (signoff clocks) |
-| power, func_hi workload at TT | no limit | 142.6 mW total, 101.8 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r27 (signoff power) |
+| setup at SS, TT and FF with OCV, extracted | 0 ps | worst +3.9 ps (func_hi, SS, u_luma_rotation.u_line_reader.stage_column[0][5] to queue_word[1][111]); func_lo +171.8, scan_shift +172.3 ps at SS | r29 (signoff slack) |
+| hold at SS, TT and FF | 0 ps | worst +3.4 ps at FF in every mode (u_return_buffer.read_address[2] into return-buffer bank 2; an SRAM pin, estimate) | r29 (signoff slack) |
+| core-clock insertion, func_hi and func_lo | at most 350 ps, modes within 40 ps | 345.1 and 342.3 ps, 2.8 ps apart (release 1.1, r25: 339.8 and 340.0 ps) | r29, scripts/clock_tree_report.tcl |
+| clk_fab insertion | at most 350 ps | 311.8 ps | r29, scripts/clock_tree_report.tcl |
+| skew per tree, every sink | at most 80 ps | core 67.3, clk_fab 35.6, clk_apb 16.3 ps | r29, scripts/clock_tree_report.tcl |
+| clocks: built tree, clock slew, port registers | pass | pass in every mode and corner (clock slew figure 31.5 ps) | r29 (signoff clocks) |
+| power, func_hi workload at TT | no limit | 142.5 mW total, 101.8 mW of it in the macros (estimate: typical-only SRAM views; the macros are counted twice, see open items) | r29 (signoff power) |
 | power per mode at TT, Liberty alone | no limit | func_hi frame 91.3 mW, func_lo 55.3 mW, scan_shift 15.3 mW (random fill); macros 48.8, 29.5 and 6.3 mW of them (estimates) | r16, scripts/mode_power.py (runs/r16_mode_power.rst) |
-| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF (worst transition 317.7 ps against 320) | r27 (signoff electrical) |
-| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r27 (signoff ir) |
-| routing, LVS, parasitics | pass | pass (0 router violations, 824,490 um) | r27 (signoff routing, lvs, parasitics) |
-| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows; 103,493 markers in 18 rules that stock blocks break too, not judged); other draws were run only on release 1.1 | r27 (signoff drc) |
-| clock-domain crossings | every crossing listed | pass (20 of 20) | r27 (signoff crossings) |
-| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.14%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r27, scripts/cell_mix.py |
-| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r27 |
-| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 87,366 standard cells and 13 macros synthesized; 91,712 standard cells placed | r27 (signoff size) |
-| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 438.2 ps (SS), 446.9 ps (FF) (r25: 437.5 and 446.8 ps), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r27, r25, r16 (tests/switch, pending: switch_routed) |
-| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end, no macro enable changes in shift and no memory changes over a shift (118 of 118; release 1.1: 91 failures) | r27, scripts/scan_shift_sim.py |
-| scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | met: setup +4,133.5 ps, hold +49.2 ps, no transition over the limit (release 1.1 misses hold by 61.7 ps from 0.0 ns, see Release 1.1) | r27, scripts/scan_enable_timing.tcl |
-| no unknown control output after reset | none | pass (181 checks) | r27, scripts/reset_xcheck.py |
-| SLVT share | at most 35% | 5.1% | r27, scripts/cell_mix.py |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r27 sign-off run (coverage, mutants) |
-| equivalence, final against synthesized | proved | proved | r27 (signoff equiv) |
+| slew, capacitance, fanout, port buffers | pass | pass at SS, TT and FF (worst transition 280.1 ps against 320) | r29 (signoff electrical) |
+| static IR drop | at most 2% per rail | 1.55% VSS, 1.29% VDD | r29 (signoff ir) |
+| routing, LVS, parasitics | pass | pass (0 router violations, 810,659 um) | r29 (signoff routing, lvs, parasitics) |
+| DRC | no class beyond a stock block's | pass (0 violations judged on 145 of the die's 725 windows; 104,119 markers in 18 rules that stock blocks break too, not judged); other draws were run only on release 1.1 | r29 (signoff drc) |
+| clock-domain crossings | every crossing listed | pass (20 of 20) | r29 (signoff crossings) |
+| starting utilization, outline | 54%, 1.2:1, long sides north and south | 54.18%, core 285.66 x 238.14 um, die 289.98 x 242.46 um (1.196:1) | r29, scripts/cell_mix.py |
+| signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, clock nets on M6 and M7 | r29 |
+| size | about 87,000 cells planned (the requirements estimate 50,000), at most 100,000 | 87,443 standard cells and 13 macros synthesized; 90,816 standard cells placed | r29 (signoff size) |
+| mode switches at random phase | over 50, no pulse under 454.5 ps, no pixel lost | RTL and gate netlist pass (65 switches); routed netlist with SDF: no glitch, but every clk_disp low phase 438.2 ps (SS), 446.9 ps (FF) (r25: 437.5 and 446.8 ps), because the source's phases are exactly 454.5 ps and the mux falls slower than it rises (runs/switch_duty.rst); mode bench on the final netlist passes (60 frames, no pixel lost); sign-off's pulse-width checks pass (r16's worst slack at register clock pins 366.7 ps in func_hi at SS; r25's report lists no figure); the OR3 output itself has no width check | r29, r25, r16 (tests/switch, pending: switch_routed) |
+| scan chains | 16, each within one clock tree | 16 chains shift a pattern end to end, no macro enable changes in shift and no memory changes over a shift (118 of 118; release 1.1: 91 failures) | r29, scripts/scan_shift_sim.py |
+| scan_en between shift and capture | window 0.0 to 3.0 ns after the rising clk_test edge, as every scan input (the locked limits) | met: setup +4,255.3 ps, hold +61.9 ps, no transition over the limit (release 1.1 misses hold by 61.7 ps from 0.0 ns, see Release 1.1) | r29, scripts/scan_enable_timing.tcl |
+| no unknown control output after reset | none | pass (181 checks) | r29, scripts/reset_xcheck.py |
+| SLVT share | at most 35% | 9.3% | r29, scripts/cell_mix.py |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.6% lines, 99.3% branches; 29 of 30 and 19 of 20 mutants killed, the two survivors proved equivalent under port conditions that the bench checks (open items) | r29 sign-off run (coverage, mutants) |
+| equivalence, final against synthesized | proved | proved | r29 (signoff equiv) |
 
-The hand-off views (`make views`) have not been built from r27. From r25's ECO database (release
+The hand-off views (`make views`) have not been built from r29. From r25's ECO database (release
 1.1) they build with no failure: the plain SDC
 reads alone and gives the project's slack at SS in every mode, the insertion delay file equals
 the clock-tree report, and the calibrated Liberty models read exactly 1.0 ps less slack than
@@ -116,7 +116,7 @@ insertion file come from `make views` on that build.
   the scan shift simulation's macro-enable check (91 failures). scan_en timed from 0.0 ns
   misses hold by 61.7 ps at the SE pin of u_luma_rotation.u_line_reader.column_data[11], so
   a tester of release 1.1 changes scan_en only from 1.0 to 3.0 ns after the clk_test edge
-  (setup +3,789.9 ps, hold +938.3 ps there). r27 fixes both (see Status).
+  (setup +3,789.9 ps, hold +938.3 ps there). r27 and r29 fix both (see Status).
 
 Against release 1.0 (r16): core insertion 362.9 to 339.8 ps, clk_fab 337.5 to 317.2 ps, core
 skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 824,782 to
@@ -128,7 +128,7 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   362.9 ps. The history of the attempts is in runs/r11_latest_sinks.rst,
   runs/r14_hub_choice.rst, runs/r24_routed_repair.rst and runs/r25_release_build.rst.
 - The routed switch test fails: every clk_disp low phase at the switch output is 438.2 ps at SS
-  and 446.9 ps at FF against 454.5 ps (r27; r25: 437.5 and 446.8 ps; r16: 437.7 and 446.75 ps).
+  and 446.9 ps at FF against 454.5 ps (r29, as r27; r25: 437.5 and 446.8 ps; r16: 437.7 and 446.75 ps).
   The test's source runs at exactly 454.5 ps a phase, so it passes only with a mux whose rise
   and fall delays are equal at every corner. The OR3 gives 15.0 of the 17.0 ps at SS. Three
   attempts and a fourth, built into r16's netlist and parasitics and run through the same bench,
@@ -136,14 +136,16 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   NAND3 chains by 1.1 to 2.5 ps, and each adds 7.8 to 17.0 ps of core insertion
   (runs/switch_duty.rst). No cell is changed. The flops' pulse-width checks pass in sign-off
   (366.7 ps at SS in func_hi).
-- Setup passes by 5.1 ps at SS in func_hi and hold by 4.9 ps at FF (at an SRAM pin, whose
-  timing view is typical only), and the core tree's insertion by 1.0 ps (349.0 ps), so small
-  changes of the tree or the routing move them (r27).
+- Setup passes by 3.9 ps at SS in func_hi and hold by 3.4 ps at FF (at an SRAM pin, whose
+  timing view is typical only), and the core tree's insertion by 4.9 ps (345.1 ps), so small
+  changes of the tree or the routing move them (r29). Setup closed only through the ECO's
+  swaps: the routed repair left -22.3 ps on the chroma decoder's beat-pointer paths and the
+  luma line reader's queue_word inputs.
 - The routed repair (`make eco-route`, a stage of `make eco`) routes every net again from
-  its kept guides since b906184: 54 min and 41.9 GB at 8 threads in r27, about as much
+  its kept guides since b906184: 60 min and 41.6 GB at 8 threads in r29, about as much
   memory as the flow's own detailed routing, so it cannot run beside that. Routing only the
   touched nets stuck at 460 violations in r27's first start. Setup and hold after it are
-  repaired by threshold-voltage swaps only (flow/eco.tcl), which r27 did not need.
+  repaired by threshold-voltage swaps only (flow/eco.tcl): 12 for setup in r29, none in r27.
 - The two surviving mutants are proved equivalent under conditions at the return buffer's
   ports (63 words held a plane, 36 chroma words held and reserved, the clear order, resets of
   both sides together), which scripts/bench_assumptions.sh checks in every bench run. The
@@ -158,17 +160,17 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
   flat timing, in setup and hold at SS and FF (0 failures; the raw models fail 3,682 port
   checks), and the insertion file equals the clock-tree report (runs/model_calibration.rst).
   Release 1.1 carries these models, with the same read-back on r25.
-- Sign-off's 142.6 mW (r27) counts the macros twice: the kit's macro views charge their clock
+- Sign-off's 142.5 mW (r29) counts the macros twice: the kit's macro views charge their clock
   pins (48.5 mW in r25), and the macro table of the sign-off limits adds the specification's 53
   mW, which is the macros' whole power. The per-mode figures (scripts/mode_power.py) leave the
   53 mW out. Their activity comes from a zero-delay netlist simulation, so glitch power is left
   out, and only TT and one seed were run.
-- r27 is signed off but not released: its release run (`--release`), drc on further draws and
+- r29 is signed off but not released: its release run (`--release`), drc on further draws and
   the hand-off views (`make views`) have not been run on it, so release 1.1 stays the release
   and its views are the ones handed off.
 - The crossing entry for Gray pointers names only the binary bits that synthesis shares with
   the top Gray bits. In signoff/munia_pfe.toml that is each descriptor queue's write_pointer[4]
-  (r27's synthesis), and the crossing check passes 20 of 20 in r27's sign-off run. The
+  (r29's synthesis), and the crossing check passes 20 of 20 in r29's sign-off run. The
   release 1.2 configuration (signoff/munia_pfe_eco.toml) names the bits that release 1.1's
   synthesis shares: read_pointer[4] of both queues and bit 6 of the chroma plane's return-buffer
   write pointer. Its crossing check passes 19 of 19 on release 1.1's netlist, rebuilt to the
@@ -208,8 +210,8 @@ skew 71.3 to 63.4 ps, setup +0.126 to +3.05 ps, hold +0.743 to +1.38 ps, wire 82
 - The register-file grid candidate (M7 offset 1.8 um, M9 at 10.8 um, a denser M5/M6 grid over
   the register files) read 0.78% and 0.95% of drop on r07's database. It is not in the flow,
   since the grid passes with M8 at 10.8 um alone.
-- CI passed 10 of 10 on a clean clone of b906184 with an empty HOME in 27.0 minutes, beside
-  r27's sign-off run, against an aim of 20 minutes (21.7 minutes alone on 9753735).
+- CI passed 10 of 10 on a clean clone of bd88a81 with an empty HOME in 31.3 minutes, beside
+  r29's detailed routing, against an aim of 20 minutes (21.7 minutes alone on 9753735).
 
 ## Layout of the repository
 
